@@ -62,7 +62,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export CTS_SKEW_LIMIT = 0.6
+# The builder spends all the skew that it is allowed, and repair later spends what is left on data
+# paths. At 0.6 ns the link clocks came out at 0.53 and 0.61 ns of skew after routing, so the
+# limit lies well inside the specification's 0.6 ns, leaving room for routing and the SRAM lead.
+export CTS_SKEW_LIMIT = 0.15
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 # CTS_ARGS replaces the stock flags, so the fanout limit is repeated here. CTS_TOOL_ARGS comes from
 # the tool include.

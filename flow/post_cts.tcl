@@ -6,3 +6,8 @@ source $::env(FLOW_DIR)/constraints_after_tree.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# VIEWS
+# The clock check reads the tree from these, ahead of routing.
+write_def $::env(RESULTS_DIR)/4_cts.def
+estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/4_cts.spef
