@@ -6,7 +6,7 @@ ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
 SIGNOFF_CONFIG := signoff/dunmore_rpt.toml
 
-.PHONY: all ci-function signoff-function signoff own-checks occ-check occ-check-fault check-own-faults clean
+.PHONY: all ci-function signoff-function signoff own-checks feed-points occ-check occ-check-fault check-own-faults clean
 
 all: place
 
@@ -44,6 +44,12 @@ own-checks:
 	$(MAKE) clock-check CLOCK_DEF=$(FINAL).def
 	$(MAKE) power-activity NETLIST=$(FINAL).v
 	$(MAKE) power-ratio NETLIST=$(FINAL).v SPEF=$(FINAL).spef
+
+# SUPPLY FEED POINTS
+# The IR-drop check feeds the grid where the chip reaches it, at the ends of the TopMetal2 straps.
+# The points follow the outline and the grid, so they are written again whenever either changes.
+feed-points:
+	python3 scripts/feed_points.py $(FINAL).def signoff/dunmore_rpt.sources.toml
 
 # CLOCK CONTROLLER
 occ-check:

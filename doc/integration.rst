@@ -149,8 +149,10 @@ that cover the whole block. The SRAM array supply (``VDDARRAY!``) is tied to
 VDD inside. The block uses Metal1 to Metal5 for signals and Metal5, TopMetal1
 and TopMetal2 for its grid, so chip routes should go around it.
 
-Static IR drop inside the block is at most 2% per rail, measured from its
-TopMetal2 pins held at the ideal supply. Drops at successive levels add, so
+Static IR drop inside the block is at most 2% per rail. It is measured with
+the ideal supply applied 1 um inside both ends of every TopMetal2 strap, where
+a chip grid that routes around the block reaches it, so the chip must join
+each strap at both the west and the east edge. Drops at successive levels add, so
 the chip grid's drop up to those pins must fit in the chip's budget less
 the block's 2%.
 

@@ -1,4 +1,4 @@
-include = "signoff/dunmore_rpt.limits.toml"
+include = ["signoff/dunmore_rpt.limits.toml", "signoff/dunmore_rpt.sources.toml"]
 design = "design.json"
 
 # The flow's build folder; another one is given with -D build=FOLDER.
