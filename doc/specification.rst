@@ -649,10 +649,44 @@ We use 799,029 um2, rounded up. The plan's estimate of 600,000 um2 of cells
 gave a core of about 2,639,700 um2, or 1,990 x 1,327 um. The floorplan script
 now computes the outline from the synthesized netlist. The cells' area is
 taken with each flop at its scan twin's area (14.5 um2 more), since the
-flops become scan flops after the floorplan. In run P2 (commit 934dbef) that
-gave 2,052.96 x 1,368.36 um at 52.8%. The outline is frozen at RTL freeze. Macros are
-placed by offsets from the core edges, so they stay legal when the outline
-changes.
+flops become scan flops after the floorplan, and with one tie cell for each
+pin on a tie net. Height is rounded up to whole rows (3.78 um) and width to
+whole sites (0.48 um), and the die adds a margin of 10.08 um, rounded up to
+whole rows and sites, on each side.
+
+Macros are placed by offsets from the core edges, so they stay legal when the
+outline changes.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 9a182bb. Later RTL changes need a reason from a
+report, a review finding or a failing test, named in the commit. The outline
+below is derived from that RTL's netlist at the floorplan (sign-off run S2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Instances at the floorplan
+     - 35,801 (8 SRAMs, 4,708 tie cells, 6,687 flops)
+   * - Standard-cell area, ties included
+     - 591,122 um2
+   * - Scan allowance (6,687 flops)
+     - 97,063 um2
+   * - Macro area
+     - 799,028 um2
+   * - Core area at 53%
+     - 1,487,213 / 0.53 = 2,806,062 um2
+   * - Core height
+     - sqrt(2,806,062 / 1.5) = 1,367.74, rounded up to 362 rows: 1,368.36 um
+   * - Core width
+     - 1.5 x 1,368.36 = 2,052.54, rounded up to 4,277 sites: 2,052.96 um
+   * - Core
+     - 2,052.96 x 1,368.36 um, 2,809,188 um2, 52.9% utilization
+   * - Die
+     - 2,073.12 x 1,391.04 um, 2,883,793 um2
 
 Macros
 ~~~~~~
