@@ -752,6 +752,33 @@ module dunmore_rpt_tb;
     end
     $display("FIGURE ack_turnaround_cycles %0d", ack_latency_max);
     $display("FIGURE resend_start_cycles %0d", resend_max);
+    fill_gap_below_slot_wrap();
+  endtask
+
+  // GAP AT A SLOT WRAP
+  // Slots count committed packets and are compared within 256 of the release slot. The packet lost here
+  // takes the last slot below a multiple of 256, and its resend is stored behind 35 later packets, so
+  // that its ring space is reclaimed after theirs while newer packets already carry slots past the
+  // multiple. The upstream window of 36 holds the gap at exactly 35 packets.
+  task automatic fill_gap_below_slot_wrap();
+    int stored;
+    int fillers;
+    stored = rpt_tb_ref::count_min[RX_PACKETS];
+    if (stored != rpt_tb_ref::count_max[RX_PACKETS] || rpt_tb_ref::count_max[RX_FLUSHED] != 0) begin
+      fail("the receive mirror does not know the next slot");
+      return;
+    end
+    fillers = 255 - stored % 256;
+    offer_packets(fillers, 1, 1, 0);
+    drain(20000);
+    upstream.window = 36;
+    up_link.drop_seq[upstream.next] = 1;
+    offer_packets(36 + 40, 1, 1, 0);
+    drain(20000);
+    upstream.window = link_window;
+    if (upstream.paused) begin
+      fail("pause stayed set after a gap below a slot wrap was filled");
+    end
   endtask
 
   // ERRORS
