@@ -785,6 +785,7 @@ module dunmore_rpt_tb;
   task automatic run_errors();
     logic [7:0] base_seq;
     logic [7:0] target;
+    longint sent_at;
     int resends_before;
     int naks_before;
     int waited;
@@ -896,6 +897,43 @@ module dunmore_rpt_tb;
     if (monitor.timeout_resends_certain == resends_before) begin
       fail("no timeout resend after a lost packet and its naks");
     end
+
+    // A nak'd resend is lost as well and times out while new packets leave back to back. Resends go
+    // ahead of new packets, so the timeout resend must break into the stream.
+    lose_quietly(4, target);
+    downstream.ignore_seq[target] = 2;
+    tx_cycles(monitor.holdoff + 20);
+    resends_before = monitor.resends;
+    inject_bc(bc_make(1'b0, BC_NAK, target));
+    waited = 0;
+    while (monitor.resends == resends_before && waited < 100) begin
+      tx_cycles(1);
+      waited++;
+    end
+    if (monitor.resends == resends_before) begin
+      fail($sformatf("no resend after a nak of packet %0d", target));
+    end
+    sent_at = monitor.sent_cycle[target];
+    while (monitor.cycle - sent_at < monitor.timeout - 150) begin
+      tx_cycles(1);
+    end
+    offer_packets(16, 32, 32, 0);
+    waited = 0;
+    while (monitor.sent_cycle[target] == sent_at && waited < 2000) begin
+      tx_cycles(1);
+      waited++;
+    end
+    if (monitor.sent_cycle[target] == sent_at) begin
+      fail("no timeout resend of a packet whose nak'd resend was lost");
+    end else if (monitor.sent_cycle[target] - sent_at > monitor.timeout + window_param + 16) begin
+      fail($sformatf("timeout resend came %0d cycles after the nak'd resend, with new packets leaving",
+                     monitor.sent_cycle[target] - sent_at));
+    end else begin
+      $display("timeout resend %0d cycles after a lost nak'd resend, with new packets leaving",
+               monitor.sent_cycle[target] - sent_at);
+    end
+    downstream.send_naks = 1;
+    drain(20000);
 
     // corrupted and lost backchannel words
     dn_bc_path.corrupt_next = 6;
