@@ -1545,6 +1545,82 @@ module dunmore_rpt_tb;
     reg_write(REG_PAUSE_PACKETS, window_param - 24);
     set_link_hop(8'h05);
     offer_packets(20, 1, 32, 40);
+    drain(20000);
+    check_counter_age();
+  endtask
+
+  // COUNTER COPY AGE
+  // The transmit domain counts a bad backchannel word no sooner than three tx_clk cycles after it is at
+  // dn_bc (input register, second stage, decode). The counter snapshot holds still during a copy, and
+  // the register port loads it only after the acknowledge has passed two hclk synchronizer stages, so a
+  // read shows the word no sooner than three hclk cycles after that. Every read 2 us later shows it.
+  task automatic check_counter_age();
+    realtime bad_words[$];
+    realtime soonest;
+    logic [31:0] start_value;
+    int shown;
+    int may_show;
+    int must_show;
+    int early;
+    int late;
+    int shown_before;
+    realtime first_age;
+
+    h_cycles(150);
+    counter_read(TX_BC_ERRORS, start_value);
+    for (int i = 0; i < 640; i++) begin
+      ahb.add(2'b10, 1'b0, REG_TX_BC_ERRORS, 32'h0);
+    end
+    fork
+      ahb.run();
+      begin
+        for (int i = 0; i < 40; i++) begin
+          tx_cycles(20 + random_below(test_random, 31));
+          bad_words.push_back($realtime);
+          bc_force_word <= bc_make(1'b0, BC_NONE, 8'h00) ^ 16'h0001;
+          bc_force <= 1;
+          @(negedge tx_clk);
+          bc_force <= 0;
+        end
+      end
+    join
+
+    soonest = 3.0 * period_ns + 3.0 * hclk_period_ns;
+    early = 0;
+    late = 0;
+    shown_before = 0;
+    first_age = 1.0e9;
+    foreach (ahb.results[i]) begin
+      shown = int'(ahb.results[i] - start_value);
+      for (int j = shown_before; j < shown && j < bad_words.size(); j++) begin
+        if (ahb.result_times[i] - bad_words[j] < first_age) begin
+          first_age = ahb.result_times[i] - bad_words[j];
+        end
+      end
+      if (shown > shown_before) begin
+        shown_before = shown;
+      end
+      may_show = 0;
+      must_show = 0;
+      foreach (bad_words[j]) begin
+        if (bad_words[j] <= ahb.result_times[i] - soonest) begin
+          may_show++;
+        end
+        if (bad_words[j] <= ahb.result_times[i] - 2000.0) begin
+          must_show++;
+        end
+      end
+      if (shown > may_show) begin
+        early++;
+      end else if (shown < must_show) begin
+        late++;
+      end
+    end
+    if (early > 0 || late > 0) begin
+      fail($sformatf("TX_BC_ERRORS read %0d times too soon and %0d times too late after bad dn_bc words", early, late));
+    end
+    $display("TX_BC_ERRORS showed a bad dn_bc word %.1f ns after it at the soonest, %.1f ns allowed", first_age,
+             soonest);
   endtask
 
   // LOCAL AND FORWARDED

@@ -33,7 +33,9 @@ module rpt_tb_ahb_master (
 
   ahb_op_t queue[$];
   logic [31:0] results[$];
+  realtime result_times[$];     // hclk edge that registered each read
   int transfers = 0;
+  realtime last_rise = 0;
 
   initial begin
     hsel = 0;
@@ -68,6 +70,7 @@ module rpt_tb_ahb_master (
     bit have_previous;
     have_previous = 0;
     results.delete();
+    result_times.delete();
     while (queue.size() > 0 || have_previous) begin
       @(negedge hclk);
       if (have_previous && takes(previous)) begin
@@ -78,6 +81,7 @@ module rpt_tb_ahb_master (
             fail($sformatf("hrdata unknown reading 0x%02h", previous.addr));
           end
           results.push_back(hrdata);
+          result_times.push_back(last_rise);
         end
         transfers++;
       end
@@ -111,6 +115,10 @@ module rpt_tb_ahb_master (
     run();
     data = results[0];
   endtask
+
+  always @(posedge hclk) begin
+    last_rise = $realtime;
+  end
 
   // PROTOCOL CHECKS
   always @(negedge hclk) begin
