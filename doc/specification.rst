@@ -502,7 +502,10 @@ while its synchronized ``hresetn`` is asserted.
 After its reset a link domain raises a need flag, which starts a fresh
 copy of the current register values. Until that copy has loaded, the domain
 moves no packet. Counters and STATUS travel the other way by the same kind of
-handshake, from snapshot registers that hold still during the copy.
+handshake, from snapshot registers that hold still during the copy. The
+register port loads a copy only after the acknowledge has passed its two-stage
+synchronizer, so a read shows a link event no sooner than three ``hclk``
+cycles after the link domain counted it.
 
 Crossings
 ---------
@@ -922,11 +925,13 @@ its ports.
    * - latency
      - Single packets without contention. Prints
        ``FIGURE ack_turnaround_cycles`` and ``FIGURE resend_start_cycles``,
-       the worst seen.
+       the worst seen. Then a packet lost at the last slot below a multiple
+       of 256 and stored behind 35 later packets.
    * - errors
      - Bad CRC, lost and duplicated packets, corrupted and lost backchannel
        words, timeouts, resends per loss counted, a nak at every cycle of a
-       packet's last five words
+       packet's last five words, a lost nak'd resend that times out while new
+       packets leave back to back
    * - pause
      - AXI back-pressure that raises pause and releases it, back-to-back
        1-word packets held by back-pressure and then a burst loss, a lost head
@@ -948,7 +953,9 @@ its ports.
        cycle after it ends
    * - ahb
      - All registers, reset values, clamps, read-only and unmapped
-       addresses, read after write, back-to-back, IDLE and BUSY transfers
+       addresses, read after write, back-to-back, IDLE and BUSY transfers,
+       and the age of TX_BC_ERRORS on reads in every cycle while bad
+       backchannel words arrive
    * - local
      - Mixed local and forwarded packets with random ``m_axis_tready``
    * - random
