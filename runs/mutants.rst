@@ -54,3 +54,101 @@ text, moved with it: the hresetn synchronizer mutant left the draw. The CI
 run at commit 821b9cf catches 26 of 30 over all modules and 16 of 20 in
 control logic, so the check passes. The four remaining survivors of the
 table above are still in the draw, and the reasons given for them stand.
+
+Control-logic survivors
+-----------------------
+
+The control draw passed at 16 of 20, and we looked for a test for each of
+its four survivors. A bench and mutant run at commit a81f8bb repeated them:
+
+- the storage-order list entry whose slot bit 8 follows every push (bit 29
+  of the write select in the netlist, which is entry 34)
+- the transmit counter snapshot loading in every cycle (``snap_load`` stuck
+  at 1)
+- ``!engine_idle`` stuck at 1 in the scan's drop term, which drops a timed-out
+  pick of the last resent packet whenever it cannot go at once
+- the descriptor queue of the reorder buffer taking entry 1's start word from
+  the capture register on every pop
+
+The first three change what the ports show, and the bench now catches them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Mutant
+     - Run
+     - Test and what it sees
+   * - list entry slot bit 8 follows every push
+     - latency
+     - A packet lost at slot 255 is stored behind 35 later packets, so its
+       storage entry is reclaimed last, when newer packets already carry
+       slots past 256. With the mutant the entry looks unreleased, the ring
+       is never reclaimed past it, and pause stays set on ``up_bc`` after
+       the drain.
+   * - counter snapshot loads every cycle
+     - ahb
+     - TX_BC_ERRORS is read in every ``hclk`` cycle while 40 bad ``dn_bc``
+       words arrive. A read may show a word no sooner than three ``tx_clk``
+       and three ``hclk`` cycles after it (85 ns). The design shows it after
+       99 ns at the soonest, the mutant after 57.6 ns.
+   * - scan drops a pick of the last resent packet
+     - errors
+     - A nak'd resend is lost and times out while 32-word packets leave back
+       to back. The timeout resend comes 334 cycles after the lost resend
+       (limit TIMEOUT + WINDOW + 16 = 380). The mutant lets new packets pass
+       until the replay ring is full and resends after 578 cycles.
+
+The fourth changes nothing at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no port shows it
+   * - entry 1 of the descriptor queue loaded from the capture register on
+       every pop
+     - The capture register holds the last descriptor read. With three
+       descriptors queued no read is in flight, so that descriptor is entry 2,
+       which the pop moves into entry 1 anyway. With two queued and one
+       arriving, the design loads the capture register too. With fewer, entry
+       1 is empty after the pop and is written before it is used. The proof
+       cannot show this because it cuts out the macro, whose output holds
+       between reads.
+
+The bench reaches pops with three descriptors queued in most runs (215 in
+the errors run, counted by a probe that is not kept in the bench), so the case
+is exercised. The four all-modules survivors were run against the new tests
+as well. They still survive, for the reasons in the first table.
+
+The new cases add about 40 us of simulated time to three runs. The twelve
+runs took 0.8 s together in Verilator. Sign-off run at commit 0b60d28
+(``--only design,bench,coverage,mutants``):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+         lines 99.663 % (at least 90), 1184 of 1188 covered
+         branches 98.965 % (at least 90), 478 of 483 covered
+   PASS  mutants      2 of 2 items passed
+         all: 86.667 % (at least 85), 26 of 30 caught (3 set aside)
+         control: 95 % (at least 70), 19 of 20 caught (1 set aside)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Commit a81f8bb
+     - Commit 0b60d28
+   * - All modules
+     - 26 of 30
+     - 26 of 30
+   * - Control logic
+     - 16 of 20
+     - 19 of 20
+
+The gate-level bench runs and the rest of sign-off were not run for this
+change.
