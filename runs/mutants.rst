@@ -123,7 +123,7 @@ is exercised. The four all-modules survivors were run against the new tests
 as well. They still survive, for the reasons in the first table.
 
 The new cases add about 40 us of simulated time to three runs. The twelve
-runs took 0.8 s together in Verilator. Sign-off run at commit 0b60d28
+runs took 0.8 s together in Verilator. Sign-off run at commit b3c010e
 (``--only design,bench,coverage,mutants``):
 
 .. code-block:: text
@@ -142,7 +142,7 @@ runs took 0.8 s together in Verilator. Sign-off run at commit 0b60d28
 
    * - Draw
      - Commit a81f8bb
-     - Commit 0b60d28
+     - Commit b3c010e
    * - All modules
      - 26 of 30
      - 26 of 30
