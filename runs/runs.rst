@@ -83,5 +83,31 @@ specification's uncertainty, scan flops and clock gates in, ideal clocks.
      - 1,533,162 (55%)
      -
 
+   * - R2
+     - f09b4c4
+     - GDS, sign-off run S2
+     - +1.023 (S2)
+     - 0.00
+     - +0.021 (S2)
+     - 0
+     - 0
+     - 756,621 cells (55%)
+     - 42,542
+
+   * - R3
+     - a81f8bb
+     - GDS, sign-off run S3
+     - +0.641 (S3)
+     - 0.00
+     - +0.015 (S3)
+     - 0
+     - 0
+     - 756,440 cells (55%)
+     - 43,034
+
+Rows R1 to R3 are sign-off figures on the routed layout, with propagated
+clocks and extracted parasitics, over every mode and both corners.
+
 Records: ``trial_synthesis.rst`` (S96, S64), ``placement.rst`` (P1, P2),
-``route_r1.rst`` (R1, S1), ``mutants.rst``.
+``route_r1.rst`` (R1, S1), ``route_r3.rst`` (R2, S2, C1, C2, R3, S3),
+``mutants.rst``.
