@@ -85,3 +85,7 @@ max = 6
 [[goal]]
 figure = "bench_resend_start_cycles"   # nak at dn_bc to first resent word at dn_word, no contention
 max = 9
+
+[[goal]]
+figure = "die_area_um2"                # outline fixed at RTL freeze: 2,073.12 x 1,391.04 um die, core at 53% and 1.5:1
+max = 2883800
