@@ -649,13 +649,20 @@ The macro area comes from the kit's LEF views:
      - 799,028.4
 
 We use 799,029 um2, rounded up. The plan's estimate of 600,000 um2 of cells
-gave a core of about 2,639,700 um2, or 1,990 x 1,327 um. The floorplan script
-now computes the outline from the synthesized netlist. The cells' area is
-taken with each flop at its scan twin's area (14.5 um2 more), since the
+gave a core of about 2,639,700 um2, or 1,990 x 1,327 um. Up to the RTL
+freeze the outline was computed from the synthesized netlist. The cells' area
+was taken with each flop at its scan twin's area (14.5 um2 more), since the
 flops become scan flops after the floorplan, and with one tie cell for each
 pin on a tie net. Height is rounded up to whole rows (3.78 um) and width to
 whole sites (0.48 um), and the die adds a margin of 10.08 um, rounded up to
 whole rows and sites, on each side.
+
+From the freeze on, the die and core below are fixed inputs of the floorplan
+settings (``DIE_AREA`` = 0 0 2073.12 1391.04, ``CORE_AREA`` = 10.08 11.34
+2063.04 1379.70), so a later netlist change can't move the outline. The
+floorplan only reports the utilization that the netlist gives inside it, and
+the layout plan check (``make check-layout``) fails if the placed die or core
+differs from the settings or from this section.
 
 Macros are placed by offsets from the core edges, so they stay legal when the
 outline changes.

@@ -28,14 +28,15 @@ export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 0.1
 
 # FLOORPLAN
-# The core is sized from the netlist by the floorplan hooks, so neither CORE_UTILIZATION nor
-# DIE_AREA is set here.
+# The outline is fixed at RTL freeze, where it was derived from the netlist at 53% utilization and an
+# aspect of 1.5 (specification, section RTL freeze). The plan check holds the layout to both figures.
+export DIE_AREA = 0 0 2073.12 1391.04
+export CORE_AREA = 10.08 11.34 2063.04 1379.70
 export FLOORPLAN_UTILIZATION = 0.53
 export FLOORPLAN_ASPECT = 1.5
-export FLOORPLAN_MARGIN = 10.08
 export MACRO_HALO = 40
 export MACRO_CHANNEL = 150
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/core_size.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_area.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl

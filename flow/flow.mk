@@ -57,7 +57,7 @@ $(FLOW_STAMPS)/config: $(CONFIG_MK) FORCE
 	@mkdir -p $(dir $@)
 	@sed '/^# CLOCK TREE$$/,$$d' $< | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-$(FLOW_STAMPS)/floorplan: $(addprefix $(FLOW_PROJECT)/flow/,core_size.tcl floorplan.tcl scan_swap.tcl scan_cells.tcl tracks.tcl) FORCE
+$(FLOW_STAMPS)/floorplan: $(addprefix $(FLOW_PROJECT)/flow/,floorplan_area.tcl floorplan.tcl scan_swap.tcl scan_cells.tcl tracks.tcl) FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/tapcell: $(FLOW_PROJECT)/flow/tapcell.tcl FORCE
 	$(content_stamp)
@@ -175,7 +175,7 @@ early: $(FLOW_RESULTS)/3_3_place_gp.odb
 check-layout: $(FLOW_RESULTS)/3_3_place_gp.odb
 	python3 $(FLOW_PROJECT)/scripts/check_layout.py --config $(FLOW_PROJECT)/flow/config.mk \
 	    --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_RESULTS)/3_3_place_gp.def \
-	    --chains $(FLOW_RESULTS)/scan_chains.txt
+	    --chains $(FLOW_RESULTS)/scan_chains.txt --specification $(FLOW_PROJECT)/doc/specification.rst
 
 # The bad case must fail, and for each of the reasons that it was built to show.
 LAYOUT_CASE := $(FLOW_PROJECT)/tests/cases/layout_bad
@@ -183,7 +183,8 @@ check-layout-fault:
 	@mkdir -p $(FLOW_BUILD)
 	! python3 $(FLOW_PROJECT)/scripts/check_layout.py --config $(LAYOUT_CASE)/config.mk \
 	    --floorplan $(LAYOUT_CASE)/layout.def --placed $(LAYOUT_CASE)/layout.def \
-	    --chains $(LAYOUT_CASE)/scan_chains.txt > $(FLOW_BUILD)/layout_bad.log
+	    --chains $(LAYOUT_CASE)/scan_chains.txt --specification $(LAYOUT_CASE)/specification.rst \
+	    > $(FLOW_BUILD)/layout_bad.log
 	@while read -r line; do \
 	    grep -q -- "$$line" $(FLOW_BUILD)/layout_bad.log || { echo "check_layout missed: $$line"; exit 1; }; \
 	done < $(LAYOUT_CASE)/expected.txt

@@ -173,6 +173,48 @@ def check_floorplan(checker, design, sizes, settings):
     return llx, lly, urx, ury
 
 
+def read_outline(path):
+    """The die and core of the specification's RTL freeze table, as (width, height) in um."""
+    text = open(path).read()
+    section = text.split("RTL freeze\n", 1)
+    if len(section) < 2:
+        return None
+    outline = {}
+    for item in ("Core", "Die"):
+        found = re.search(r"\* - " + item + r"\n\s+- ([\d,.]+) x ([\d,.]+) um", section[1])
+        if not found:
+            return None
+        outline[item.lower()] = tuple(float(value.replace(",", "")) for value in found.groups())
+    return outline
+
+
+def check_outline(checker, design, settings, core, outline):
+    units = design["units"]
+    die = tuple(value / units for value in design["die"])
+    planned = {}
+    for name in ("DIE_AREA", "CORE_AREA"):
+        values = settings.get(name, "").split()
+        if len(values) != 4:
+            checker.failures.append(f"no fixed {name} in the floorplan settings")
+            return
+        planned[name] = tuple(float(value) for value in values)
+    checker.check(all(abs(a - b) < 0.005 for a, b in zip(die, planned["DIE_AREA"])),
+                  f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um as set",
+                  f"die {die} differs from DIE_AREA {planned['DIE_AREA']}")
+    checker.check(all(abs(a - b) < 0.005 for a, b in zip(core, planned["CORE_AREA"])),
+                  f"core at {core[0]:.2f} {core[1]:.2f} {core[2]:.2f} {core[3]:.2f} as set",
+                  f"core {tuple(round(value, 2) for value in core)} differs from CORE_AREA {planned['CORE_AREA']}")
+    if outline is None:
+        checker.failures.append("no core and die figures in the specification's RTL freeze section")
+        return
+    for name, box in (("core", core), ("die", die)):
+        width, height = box[2] - box[0], box[3] - box[1]
+        frozen = outline[name]
+        checker.check(abs(width - frozen[0]) < 0.005 and abs(height - frozen[1]) < 0.005,
+                      f"{name} equals the outline frozen in the specification",
+                      f"{name} {width:.2f} x {height:.2f} um differs from the frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
+
+
 def check_macros(checker, design, sizes, settings, core):
     halo = float(settings["MACRO_HALO"])
     macros = {name: component_box(design, sizes, name) for name, (master, _) in design["components"].items()
@@ -366,6 +408,7 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--specification", required=True)
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
@@ -380,6 +423,7 @@ def main():
     floorplan = read_def(args.floorplan)
     core = check_floorplan(checker, floorplan, sizes, settings)
     placed = read_def(args.placed)
+    check_outline(checker, placed, settings, core, read_outline(args.specification))
     macros = check_macros(checker, placed, sizes, settings, core)
     check_keepouts(checker, floorplan, placed, sizes, settings, macros, core)
     check_pins(checker, placed, settings)
