@@ -28,7 +28,8 @@ CHECK_RTL = $(CHECK_PROJECT)/rtl/rpt_pkg.sv \
             $(filter-out %/rpt_pkg.sv,$(sort $(wildcard $(CHECK_PROJECT)/rtl/*.sv)))
 CHECK_RTL_MODELS = $(sort $(wildcard $(CHECK_PROJECT)/tests/models/sg13g2_*.v))
 
-.PHONY: scan-check scan-check-fault reset-check reset-check-fault gating-check gating-check-fault
+.PHONY: scan-check scan-check-fault reset-check reset-check-fault gating-check gating-check-fault \
+        cell-breakdown
 
 # SCAN SHIFT
 # $(1) is the run folder and $(2) the fault options of the script.
@@ -115,3 +116,15 @@ gating-check-fault:
 	    grep -qF -- "$$line" $(CHECK_BUILD)/gating/few_gated.log || { echo "gating check missed: $$line"; exit 1; }; \
 	done < $(CHECK_CASES)/gating_few_gated.expected
 	@echo "gating check fails on gating_few_gated.v as expected"
+
+# CELL BREAKDOWN
+# Each cell goes to the stage of the first DEF that holds it. The flow writes no DEF after placement
+# repair or global route, so within those spans the cell's name tells the stage.
+CELLS_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+             $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/sg13g2_sram/lef/$(macro).lef)
+CELLS_ARGS = --lef $(CELLS_LEF) --clock-logic 'u_rx_occ.*' 'u_tx_occ.*' 'u_hclk_mux.*'
+CELLS_DEF ?= $(CHECK_RESULTS)/6_final.def
+CELLS_STAGES ?= floorplan=$(CHECK_RESULTS)/2_floorplan.def global-placement=$(CHECK_RESULTS)/3_3_place_gp.def \
+                clock-tree=$(CHECK_RESULTS)/4_cts.def
+cell-breakdown:
+	python3 $(CHECK_SCRIPTS)/cell_breakdown.py $(CELLS_ARGS) --final $(CELLS_DEF) $(addprefix --stage ,$(CELLS_STAGES))
