@@ -29,7 +29,7 @@ CHECK_RTL = $(CHECK_PROJECT)/rtl/rpt_pkg.sv \
 CHECK_RTL_MODELS = $(sort $(wildcard $(CHECK_PROJECT)/tests/models/sg13g2_*.v))
 
 .PHONY: scan-check scan-check-fault reset-check reset-check-fault gating-check gating-check-fault \
-        cell-breakdown
+        cell-breakdown cell-breakdown-fault
 
 # SCAN SHIFT
 # $(1) is the run folder and $(2) the fault options of the script.
@@ -126,5 +126,20 @@ CELLS_ARGS = --lef $(CELLS_LEF) --clock-logic 'u_rx_occ.*' 'u_tx_occ.*' 'u_hclk_
 CELLS_DEF ?= $(CHECK_RESULTS)/6_final.def
 CELLS_STAGES ?= floorplan=$(CHECK_RESULTS)/2_floorplan.def global-placement=$(CHECK_RESULTS)/3_3_place_gp.def \
                 clock-tree=$(CHECK_RESULTS)/4_cts.def
+CELLS_CASE := $(CHECK_CASES)/cells_bad
+
 cell-breakdown:
 	python3 $(CHECK_SCRIPTS)/cell_breakdown.py $(CELLS_ARGS) --final $(CELLS_DEF) $(addprefix --stage ,$(CELLS_STAGES))
+
+# The case has an unparsed line, a cell of no class, a master without a LEF view and a hold buffer
+# whose stage the two DEFs given cannot tell. Each must be reported, and nothing else.
+cell-breakdown-fault:
+	mkdir -p $(CHECK_BUILD)/cells
+	! python3 $(CHECK_SCRIPTS)/cell_breakdown.py $(CELLS_ARGS) --final $(CELLS_CASE)/final.def \
+	    --stage floorplan=$(CELLS_CASE)/floorplan.def > $(CHECK_BUILD)/cells/bad.log
+	@cat $(CHECK_BUILD)/cells/bad.log
+	@while read -r line; do \
+	    grep -qF -- "$$line" $(CHECK_BUILD)/cells/bad.log || { echo "cell breakdown missed: $$line"; exit 1; }; \
+	done < $(CELLS_CASE)/expected.txt
+	@test $$(grep -c '^cell breakdown: ' $(CHECK_BUILD)/cells/bad.log) -eq 6
+	@echo "cell breakdown fails on cells_bad as expected"
