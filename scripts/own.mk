@@ -29,7 +29,7 @@ CHECK_RTL = $(CHECK_PROJECT)/rtl/rpt_pkg.sv \
 CHECK_RTL_MODELS = $(sort $(wildcard $(CHECK_PROJECT)/tests/models/sg13g2_*.v))
 
 .PHONY: scan-check scan-check-fault reset-check reset-check-fault gating-check gating-check-fault \
-        cell-breakdown cell-breakdown-fault
+        cell-breakdown cell-breakdown-fault domain-picture
 
 # SCAN SHIFT
 # $(1) is the run folder and $(2) the fault options of the script.
@@ -143,3 +143,21 @@ cell-breakdown-fault:
 	done < $(CELLS_CASE)/expected.txt
 	@test $$(grep -c '^cell breakdown: ' $(CHECK_BUILD)/cells/bad.log) -eq 6
 	@echo "cell breakdown fails on cells_bad as expected"
+
+# CLOCK DOMAIN PICTURE
+# OpenROAD sorts the layout's cells into a list by the clock domain that they serve, and KLayout
+# draws the picture from that list.
+DOMAIN_DEF ?= $(CHECK_RESULTS)/6_final.def
+DOMAIN_BUILD := $(CHECK_PROJECT)/build/pictures
+DOMAIN_SETTINGS = DOMAIN_DEF=$(DOMAIN_DEF) DOMAIN_CELLS=$(DOMAIN_BUILD)/domains.txt \
+                  DOMAIN_CLOCKS='rx_clk tx_clk hclk' DOMAIN_FARTHEST='rx_clk tx_clk' \
+                  DOMAIN_TEST_PORTS='scan_clk scan_en test_mode scan_in*' \
+                  DOMAIN_CLOCK_LOGIC='u_rx_occ.* u_tx_occ.* u_hclk_mux.*'
+
+domain-picture:
+	mkdir -p $(DOMAIN_BUILD)
+	$(DOMAIN_SETTINGS) openroad -no_init -no_splash -threads 4 -exit $(CHECK_SCRIPTS)/domain_picture.tcl \
+	    > $(DOMAIN_BUILD)/domains.log 2>&1 || { tail -20 $(DOMAIN_BUILD)/domains.log; exit 1; }
+	@grep -v '^\[INFO\|^\[WARNING' $(DOMAIN_BUILD)/domains.log
+	python3 $(CHECK_SCRIPTS)/domain_picture.py --list $(DOMAIN_BUILD)/domains.txt --png $(DOMAIN_BUILD)/domains.png \
+	    --width 1200 --max-bytes 300000
