@@ -318,7 +318,7 @@ def main():
             counts[found] += 1
             areas[found] += cell.area
 
-    print('Cells are placed in the stage of the first DEF that holds them, and by name within its span.')
+    print('Each cell was added in the span of the first DEF that holds it, and its name picks the stage within that span.')
     for (stage, path, _), span in zip(stage_defs, spans):
         print(f'  {path}: {", ".join(STAGES[STAGES.index(min(span, key=STAGES.index)):STAGES.index(stage) + 1])}')
     print()
