@@ -28,7 +28,8 @@ CHECK_RTL = $(CHECK_PROJECT)/rtl/rpt_pkg.sv \
             $(filter-out %/rpt_pkg.sv,$(sort $(wildcard $(CHECK_PROJECT)/rtl/*.sv)))
 CHECK_RTL_MODELS = $(sort $(wildcard $(CHECK_PROJECT)/tests/models/sg13g2_*.v))
 
-.PHONY: scan-check scan-check-fault reset-check reset-check-fault gating-check gating-check-fault
+.PHONY: scan-check scan-check-fault reset-check reset-check-fault gating-check gating-check-fault \
+        cell-breakdown cell-breakdown-fault domain-picture
 
 # SCAN SHIFT
 # $(1) is the run folder and $(2) the fault options of the script.
@@ -115,3 +116,48 @@ gating-check-fault:
 	    grep -qF -- "$$line" $(CHECK_BUILD)/gating/few_gated.log || { echo "gating check missed: $$line"; exit 1; }; \
 	done < $(CHECK_CASES)/gating_few_gated.expected
 	@echo "gating check fails on gating_few_gated.v as expected"
+
+# CELL BREAKDOWN
+# Each cell goes to the stage of the first DEF that holds it. The flow writes no DEF after placement
+# repair or global route, so within those spans the cell's name tells the stage.
+CELLS_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+             $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/sg13g2_sram/lef/$(macro).lef)
+CELLS_ARGS = --lef $(CELLS_LEF) --clock-logic 'u_rx_occ.*' 'u_tx_occ.*' 'u_hclk_mux.*'
+CELLS_DEF ?= $(CHECK_RESULTS)/6_final.def
+CELLS_STAGES ?= floorplan=$(CHECK_RESULTS)/2_floorplan.def global-placement=$(CHECK_RESULTS)/3_3_place_gp.def \
+                clock-tree=$(CHECK_RESULTS)/4_cts.def
+CELLS_CASE := $(CHECK_CASES)/cells_bad
+
+cell-breakdown:
+	python3 $(CHECK_SCRIPTS)/cell_breakdown.py $(CELLS_ARGS) --final $(CELLS_DEF) $(addprefix --stage ,$(CELLS_STAGES))
+
+# The case has an unparsed line, a cell of no class, a master without a LEF view and a hold buffer
+# whose stage the two DEFs given cannot tell. Each must be reported, and nothing else.
+cell-breakdown-fault:
+	mkdir -p $(CHECK_BUILD)/cells
+	! python3 $(CHECK_SCRIPTS)/cell_breakdown.py $(CELLS_ARGS) --final $(CELLS_CASE)/final.def \
+	    --stage floorplan=$(CELLS_CASE)/floorplan.def > $(CHECK_BUILD)/cells/bad.log
+	@cat $(CHECK_BUILD)/cells/bad.log
+	@while read -r line; do \
+	    grep -qF -- "$$line" $(CHECK_BUILD)/cells/bad.log || { echo "cell breakdown missed: $$line"; exit 1; }; \
+	done < $(CELLS_CASE)/expected.txt
+	@test $$(grep -c '^cell breakdown: ' $(CHECK_BUILD)/cells/bad.log) -eq 6
+	@echo "cell breakdown fails on cells_bad as expected"
+
+# CLOCK DOMAIN PICTURE
+# OpenROAD sorts the layout's cells into a list by the clock domain that they serve, and KLayout
+# draws the picture from that list.
+DOMAIN_DEF ?= $(CHECK_RESULTS)/6_final.def
+DOMAIN_BUILD := $(CHECK_PROJECT)/build/pictures
+DOMAIN_SETTINGS = DOMAIN_DEF=$(DOMAIN_DEF) DOMAIN_CELLS=$(DOMAIN_BUILD)/domains.txt \
+                  DOMAIN_CLOCKS='rx_clk tx_clk hclk' DOMAIN_FARTHEST='rx_clk tx_clk' \
+                  DOMAIN_TEST_PORTS='scan_clk scan_en test_mode scan_in*' \
+                  DOMAIN_CLOCK_LOGIC='u_rx_occ.* u_tx_occ.* u_hclk_mux.*'
+
+domain-picture:
+	mkdir -p $(DOMAIN_BUILD)
+	$(DOMAIN_SETTINGS) openroad -no_init -no_splash -threads 4 -exit $(CHECK_SCRIPTS)/domain_picture.tcl \
+	    > $(DOMAIN_BUILD)/domains.log 2>&1 || { tail -20 $(DOMAIN_BUILD)/domains.log; exit 1; }
+	@grep -v '^\[INFO\|^\[WARNING' $(DOMAIN_BUILD)/domains.log
+	python3 $(CHECK_SCRIPTS)/domain_picture.py --list $(DOMAIN_BUILD)/domains.txt --png $(DOMAIN_BUILD)/domains.png \
+	    --width 1200 --max-bytes 300000
