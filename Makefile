@@ -59,7 +59,7 @@ occ-check-fault:
 	bash tests/occ/run.sh --broken
 
 # OWN CHECKS ON BAD INPUTS
-check-own-faults: check-layout-fault occ-check occ-check-fault reset-check-fault gating-check-fault scan-check-fault clock-check-fault
+check-own-faults: check-layout-fault occ-check occ-check-fault reset-check-fault gating-check-fault scan-check-fault clock-check-fault chain-list-fault view-check-fault
 
 clean:
 	rm -rf $(BUILD)/*

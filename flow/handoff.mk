@@ -1,27 +1,128 @@
 # HAND-OFF VIEWS
-# Each corner's parasitics and timing view are written in a session of their own, since a session
-# with several corners gives the fast view the slow clock-to-output.
+# Each corner's parasitics and each timing view are written in a session of their own, since a
+# session with several corners gives the fast view the slow clock-to-output. Parasitics and timing
+# views are written into the work folder and moved into the hand-off folder once they are complete
+# and checked.
 HANDOFF := $(FLOW_BUILD)/handoff
-HANDOFF_CORNERS := slow fast
-HANDOFF_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/handoff.tcl HANDOFF_DIR=$(HANDOFF) \
-              HANDOFF_SDC=$(FLOW_PROJECT)/constraints/func.sdc
+HANDOFF_WORK := $(FLOW_BUILD)/handoff_work
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift capture
+HANDOFF_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/handoff.tcl
 
+# The functional view keeps the name dunmore_rpt_CORNER, and a test view is dunmore_rpt_MODE_CORNER.
+handoff_library = dunmore_rpt_$(if $(filter func,$(1)),,$(1)_)$(2)
+HANDOFF_LIBRARIES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_library,$(mode),$(corner))))
+
+HANDOFF_VIEWS := dunmore_rpt.gds dunmore_rpt.v dunmore_rpt.lef dunmore_rpt_scan_chains.txt \
+                 $(foreach corner,$(HANDOFF_CORNERS),dunmore_rpt_$(corner).spef) \
+                 $(addsuffix .lib,$(HANDOFF_LIBRARIES)) func.sdc shift.sdc capture.sdc
+
+.PHONY: chain-list-fault view-check-fault
+
+# ABSTRACT
 $(HANDOFF)/dunmore_rpt.lef: $(FLOW_RESULTS)/6_final.odb $(FLOW_PROJECT)/flow/handoff.tcl
 	@mkdir -p $(HANDOFF)
-	$(HANDOFF_RUN) HANDOFF_VIEW=abstract RUN_LOG_NAME_STEM=handoff_abstract
+	$(HANDOFF_RUN) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=abstract RUN_LOG_NAME_STEM=handoff_abstract
 
-$(HANDOFF)/dunmore_rpt_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_PROJECT)/flow/handoff.tcl $(FLOW_PROJECT)/constraints/func.sdc
-	@mkdir -p $(HANDOFF)
-	$(HANDOFF_RUN) HANDOFF_VIEW=timing CORNERS=$* RUN_LOG_NAME_STEM=handoff_$*
+# PARASITICS
+$(HANDOFF)/dunmore_rpt_%.spef: $(FLOW_RESULTS)/6_final.odb $(FLOW_PROJECT)/flow/handoff.tcl
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(HANDOFF_RUN) HANDOFF_DIR=$(HANDOFF_WORK) HANDOFF_VIEW=parasitics CORNERS=$* RUN_LOG_NAME_STEM=handoff_spef_$*
+	test -s $(HANDOFF_WORK)/$(notdir $@)
+	mv $(HANDOFF_WORK)/$(notdir $@) $@
 
+# TIMING VIEWS
+# Every view must hold the five test pins, each with an arc unless its mode holds it constant or
+# leaves it unused, and the arcs listed here for its mode. The test views are written one for each
+# test mode, because the two modes hold scan_en at different values and select different clocks at
+# the clock controllers. A single view with scan_en free was tried, and it held arcs that neither
+# mode has (scan_in hold and scan_en setup and hold against the link clocks).
+VIEW_CHECK := $(FLOW_PROJECT)/scripts/view_check.tcl
+VIEW_ARCS_func := rx_clk:up_word[0]:setup rx_clk:up_word[0]:hold tx_clk:dn_word[0]:output \
+                  hclk:hsel:setup hclk:hsel:hold hclk:hrdata[0]:output
+VIEW_ARCS_shift := scan_clk:scan_clk:width scan_clk:scan_in[0]:setup scan_clk:scan_in[0]:hold \
+                   scan_clk:scan_out[0]:output
+VIEW_ARCS_capture := scan_clk:scan_clk:width rx_clk:up_word[0]:setup rx_clk:up_word[0]:hold \
+                     tx_clk:dn_word[0]:output scan_clk:hsel:setup scan_clk:hsel:hold
+# In functional operation the clock controllers and the hclk mux pass the functional clocks, so
+# scan_clk reaches no flop and its pin has no arcs.
+VIEW_UNUSED_func := scan_clk
+
+# $(1) is the view's path without its suffix, $(2) the arcs it must hold and $(3) the test pins
+# that its mode leaves unused. The log keeps the whole output, and the pin lines are shown.
+view_check = set -o pipefail; VIEW_LIBERTY=$(1).lib VIEW_HELD=$(1).held VIEW_ARCS='$(strip $(2))' VIEW_UNUSED='$(3)' \
+    openroad -no_init -no_splash -threads 1 -exit $(VIEW_CHECK) 2>&1 | tee $(1).check.log | grep -E '^(view|  )'
+
+# $(1) is the mode and $(2) the corner.
+define timing_view
+$(HANDOFF)/$(call handoff_library,$(1),$(2)).lib: $(FLOW_RESULTS)/6_final.odb $(HANDOFF)/dunmore_rpt_$(2).spef \
+        $(FLOW_PROJECT)/constraints/$(1).sdc $(FLOW_PROJECT)/flow/handoff.tcl $(VIEW_CHECK)
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	rm -f $(addprefix $(HANDOFF_WORK)/$(call handoff_library,$(1),$(2)),.lib .held .check.log)
+	$(HANDOFF_RUN) HANDOFF_DIR=$(HANDOFF_WORK) HANDOFF_VIEW=timing CORNERS=$(2) \
+	    HANDOFF_SDC=$(FLOW_PROJECT)/constraints/$(1).sdc HANDOFF_SPEF=$(HANDOFF)/dunmore_rpt_$(2).spef \
+	    HANDOFF_LIBRARY=$(call handoff_library,$(1),$(2)) RUN_LOG_NAME_STEM=handoff_$(1)_$(2)
+	$(call view_check,$(HANDOFF_WORK)/$(call handoff_library,$(1),$(2)),$(VIEW_ARCS_$(1)),$(VIEW_UNUSED_$(1)))
+	mv $(HANDOFF_WORK)/$(call handoff_library,$(1),$(2)).lib $$@
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
+
+# CONSTRAINTS
 $(HANDOFF)/%.sdc: $(FLOW_PROJECT)/constraints/%.sdc
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/dunmore_rpt.gds $(HANDOFF)/dunmore_rpt.v $(HANDOFF)/scan_chains.txt: $(HANDOFF)/%: $(FLOW_RESULTS)/6_final.gds
-	@mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/$(if $(filter dunmore_rpt.%,$*),6_final$(suffix $*),$*) $@
+# SCAN CHAINS
+# The flow's list is traced again in the final netlist, so the hand-off list follows the layout.
+CHAIN_LIST := $(FLOW_PROJECT)/scripts/chain_list.py
 
-handoff: $(addprefix $(HANDOFF)/,dunmore_rpt.gds dunmore_rpt.v dunmore_rpt.lef scan_chains.txt \
-                                 $(foreach c,$(HANDOFF_CORNERS),dunmore_rpt_$(c).lib) func.sdc shift.sdc capture.sdc)
-	@ls -l $(HANDOFF)
+$(HANDOFF)/dunmore_rpt_scan_chains.txt: $(FLOW_RESULTS)/6_final.gds $(CHAIN_LIST) $(FLOW_PROJECT)/scripts/netlist_reader.py
+	@mkdir -p $(HANDOFF)
+	python3 $(CHAIN_LIST) --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt --out $@
+
+# LAYOUT AND NETLIST
+$(HANDOFF)/dunmore_rpt.gds $(HANDOFF)/dunmore_rpt.v: $(HANDOFF)/dunmore_rpt.%: $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.$* $@
+
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+	@ls -l $^
+
+# FAULT CASES
+# The bad chain case must fail for each of the reasons that it was built to show, and write no
+# list. A chain list with a line that cannot be read must fail too.
+CHAIN_CASE := $(FLOW_PROJECT)/tests/cases/chain_list_bad
+
+chain-list-fault:
+	@mkdir -p $(HANDOFF_WORK)
+	rm -f $(HANDOFF_WORK)/chain_list_bad.txt
+	! python3 $(CHAIN_LIST) --netlist $(CHAIN_CASE)/netlist.v --chains $(CHAIN_CASE)/scan_chains.txt \
+	    --out $(HANDOFF_WORK)/chain_list_bad.txt > $(HANDOFF_WORK)/chain_list_bad.log
+	@cat $(HANDOFF_WORK)/chain_list_bad.log
+	@test ! -e $(HANDOFF_WORK)/chain_list_bad.txt
+	@while read -r line; do \
+	    grep -qF -- "$$line" $(HANDOFF_WORK)/chain_list_bad.log || { echo "chain list missed: $$line"; exit 1; }; \
+	done < $(CHAIN_CASE)/expected.txt
+	! python3 $(CHAIN_LIST) --netlist $(CHAIN_CASE)/netlist.v --chains $(CHAIN_CASE)/scan_chains_unread.txt \
+	    --out $(HANDOFF_WORK)/chain_list_bad.txt > $(HANDOFF_WORK)/chain_list_unread.log
+	@cat $(HANDOFF_WORK)/chain_list_unread.log
+	@grep -qF 'scan_chains_unread.txt:3: cannot read' $(HANDOFF_WORK)/chain_list_unread.log
+	@test ! -e $(HANDOFF_WORK)/chain_list_bad.txt
+	@echo "chain list fails on chain_list_bad as expected"
+
+# The bad view lacks scan_out, the hold arc of scan_in and any arc at a free scan_en, and must fail
+# for each. A view that is not there must fail too.
+VIEW_CASE := $(FLOW_PROJECT)/tests/cases/view_bad
+
+view-check-fault:
+	@mkdir -p $(HANDOFF_WORK)
+	cp $(VIEW_CASE)/view.lib $(VIEW_CASE)/view.held $(HANDOFF_WORK)/
+	! ( $(call view_check,$(HANDOFF_WORK)/view,$(VIEW_ARCS_shift),) )
+	@while read -r line; do \
+	    grep -qF -- "$$line" $(HANDOFF_WORK)/view.check.log || { echo "view check missed: $$line"; exit 1; }; \
+	done < $(VIEW_CASE)/expected.txt
+	rm -f $(HANDOFF_WORK)/view.lib
+	! ( $(call view_check,$(HANDOFF_WORK)/view,$(VIEW_ARCS_shift),) )
+	@grep -qF 'view: cannot read' $(HANDOFF_WORK)/view.check.log
+	@echo "view check fails on view_bad and on a missing view as expected"

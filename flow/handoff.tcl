@@ -4,19 +4,36 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set out $::env(HANDOFF_DIR)
 set name $::env(DESIGN_NAME)
+set view $::env(HANDOFF_VIEW)
 
 # ABSTRACT
-if {$::env(HANDOFF_VIEW) eq "abstract"} {
+if {$view eq "abstract"} {
     write_abstract_lef -bloat_occupied_layers $out/$name.lef
     exit
 }
 
-# CONSTRAINTS
-# The timing views follow the functional mode. Its driving cells are left out, or the port driver
-# would be counted into every arc of the view.
+# PARASITICS
+# The platform's rules file holds a single model (DensityRate 1 0, one DensityModel block), so
+# index 0 is the only one that define_process_corner can select, and every corner gets it. Slow,
+# typ and fast therefore share one RC, with no max or min RC. Each corner is still extracted in a
+# session of its own, so a rules file with more models needs only its index below.
 set corner $::env(CORNERS)
+if {$view eq "parasitics"} {
+    define_process_corner -ext_model_index [dict get {slow 0 typ 0 fast 0} $corner] $corner
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $out/${name}_$corner.spef
+    exit
+}
+if {$view ne "timing"} {
+    error "unknown hand-off view $view"
+}
+
+# CONSTRAINTS
+# The mode's constraints are read as they stand, less the driving cells, which would otherwise be
+# counted into every arc of the view.
+set library $::env(HANDOFF_LIBRARY)
 set source [open $::env(HANDOFF_SDC)]
-set view_sdc $out/${name}_$corner.sdc
+set view_sdc $out/$library.sdc
 set sink [open $view_sdc w]
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* [string trim $line]]} {
@@ -29,12 +46,16 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 file delete $view_sdc
 
-# PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/${name}_$corner.spef
-read_spef $out/${name}_$corner.spef
+# HELD TEST PINS
+# A pin that the mode holds by case analysis has no arcs in the view, so the view check is told
+# which ones are held.
+set held [open $out/$library.held w]
+foreach port {scan_en test_mode scan_clk scan_in[0] scan_out[0]} {
+    puts $held "$port [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]"
+}
+close $held
 
 # TIMING VIEW
-write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
+read_spef $::env(HANDOFF_SPEF)
+write_timing_model -library_name $library $out/$library.lib
 report_checks -path_delay min_max -format end
