@@ -98,34 +98,136 @@ Both must be 0 in functional operation.
 Hand-off views
 --------------
 
-The Makefile builds the views from the routed database. None has been built
-yet.
+``make handoff`` builds the views from the routed database into
+``build/flow/handoff/`` and lists them. Each timing view is read back and
+checked before it is moved there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 34 48
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``dunmore_rpt.gds``
      - Layout merged with the kit's cells and SRAM macros
    * - LEF
+     - ``dunmore_rpt.lef``
      - Abstract with pins, obstructions and supply pins on TopMetal2
    * - Liberty
-     - One timing view for each of the specification's two corners, slow
-       for setup and fast for hold
+     - ``dunmore_rpt_CORNER.lib``, ``dunmore_rpt_shift_CORNER.lib``,
+       ``dunmore_rpt_capture_CORNER.lib``
+     - A functional view and one view for each test mode, at each of the
+       corners slow, typ and fast (see Timing views)
    * - Netlist
+     - ``dunmore_rpt.v``
      - Routed Verilog netlist with the scan chains stitched
    * - SPEF
-     - Parasitics at max RC and at min RC
+     - ``dunmore_rpt_CORNER.spef``
+     - Parasitics for each corner, all three from the same RC (see Timing
+       views)
    * - SDC
-     - One file for each mode (``func``, ``shift``, ``capture``)
+     - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
+     - One file for each mode
    * - Scan chain list
-     - Each chain's ports, clock domain, length and flop order
+     - ``dunmore_rpt_scan_chains.txt``
+     - Each chain's ports, clock domain, length and flop order (see Scan chain
+       list)
    * - Clock controller
+     -
      - Result of the clock-controller simulation
    * - Idle power
+     -
      - Idle and full-load standard-cell power, and their ratio
+
+Timing views
+~~~~~~~~~~~~
+
+Each view is written from the routed layout with the SDC of one mode, the
+cells of one corner and that corner's SPEF, in a session of its own. A session
+that holds several corners gives the fast view the slow clock-to-output. The
+set_driving_cell lines are left out of the SDC while a view is written,
+because the port driver would otherwise be counted into every arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - View
+     - SDC
+     - Use at the chip level
+   * - ``dunmore_rpt_CORNER.lib``
+     - ``func.sdc``
+     - Functional operation. ``rx_clk``, ``tx_clk`` and ``hclk`` with the
+       port budgets. ``test_mode`` and ``scan_en`` are held at 0 and have no
+       arcs, and ``scan_clk`` reaches no flop. The arcs at ``scan_in`` and
+       ``scan_out`` are only the one-period bound of the SDC.
+   * - ``dunmore_rpt_shift_CORNER.lib``
+     - ``shift.sdc``
+     - Scan shift. Every chain on ``scan_clk``, with setup and hold at
+       ``scan_in`` and clock-to-output at ``scan_out``, and the functional
+       ports against ``scan_clk`` as the tester drives them.
+   * - ``dunmore_rpt_capture_CORNER.lib``
+     - ``capture.sdc``
+     - At-speed capture. The link ports against ``rx_clk`` and ``tx_clk``,
+       which give the two capture pulses at their functional period, and the
+       AHB ports against ``scan_clk``, which clocks the ``hclk`` domain.
+
+The corners are those of the specification. Setup is timed with the slow
+views (1.08 V, 125 C) and hold with the slow and fast views (1.32 V, -40 C).
+The typ views (1.20 V, 25 C) are for estimates only. ``test_mode`` is held at
+1 in both test modes. ``scan_en`` has arcs in a test view only when its SDC
+times it as an input rather than holding it, and the view check requires them
+then.
+
+We write one view for each test mode rather than one view for both, because
+a Liberty view holds a single set of arcs with no modes, and the two modes
+hold ``scan_en`` at different values and so select different clocks at the
+clock controllers. A single test view with ``scan_en`` left free was tried on
+the final layout. Counting each bus once, it held 71 distinct arcs against
+44 in the shift view and 49 in the capture view, among them hold at
+``scan_in`` and setup and hold at ``scan_en`` against ``rx_clk`` and
+``tx_clk``, which neither mode has. The chip therefore loads the view of the
+mode that it times.
+
+The platform's extraction rules hold a single model, so the three SPEF files
+carry the same RC, and the slow and fast views differ only in their cells.
+The max RC at slow and the min RC at fast that the block was signed off with
+are not in the hand-off, so chip timing with these views or SPEF files is
+optimistic by the spread of wire RC, for setup at slow and for hold at fast.
+The kit also holds separate min, nominal and max rules, but on this layout
+their nominal set gives 2.5 times the total wire capacitance of the
+platform's rules (1,009 pF against 396 pF), with which the layout was
+repaired and timed, so they are not used.
+
+The SDC files are the block's own sign-off constraints. They source the
+procedures of the sign-off command for the port budgets (``at_mean_arrival``),
+which the chip must provide or replace.
+
+Scan chain list
+~~~~~~~~~~~~~~~
+
+The list is traced again in the routed netlist from each ``scan_in`` port
+through the scan inputs (``SCD``) of the scan flops, over buffers and delay
+cells, and the build fails if it differs from the flow's own list. In shift
+(``test_mode`` and ``scan_en`` at 1) every chain moves one position on each
+rising edge of ``scan_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Line
+     - Content
+   * - ``chain N scan_in[N] scan_out[N] CLOCK LENGTH``
+     - One line for each chain, with the clock domain whose flops it holds
+   * - ``N POSITION INSTANCE CELL``
+     - One line for each flop, position 0 being the flop that ``scan_in[N]``
+       drives and the last one the flop that drives ``scan_out[N]``
+
+Instance names are those of the routed netlist, without the escape of
+Verilog's escaped identifiers. Lines that start with ``#`` are comments.
 
 Timing at the chip level
 ------------------------
