@@ -27,18 +27,36 @@ if [ "${1:-}" != "--broken" ]; then
 fi
 
 # BROKEN COPIES
-# Each copy in tests/cases must fail, which shows that the bench sees that fault.
+# Each copy in tests/cases must fail, which shows that the bench sees that fault. Its .expected file
+# lists what the bench must report, and every error must be one of those, so a copy that fails
+# for another reason fails the target.
 cases=("$root"/tests/cases/rpt_occ_*.sv)
 [ -e "${cases[0]}" ] || { echo "no broken clock-controller cases"; exit 1; }
 status=0
 for source in "${cases[@]}"; do
   name=$(basename "$source" .sv)
-  if simulate "$source" "$name"; then
+  expected=${source%.sv}.expected
+  log=$build/$name.log
+  if [ ! -s "$expected" ]; then
+    echo "$name: no list of expected errors $expected"
+    status=1
+  elif simulate "$source" "$name"; then
     echo "$name: passed, but must fail"
     status=1
-  elif grep -q '^occ: FAIL' "$build/$name.log"; then
-    echo "$name: fails as expected"
-    grep -m 3 'ERROR\|error' "$build/$name.log" || true
+  elif grep -q '^occ: FAIL' "$log"; then
+    missed=0
+    while read -r line; do
+      grep '^ERROR' "$log" | grep -q -F -- "$line" || { echo "$name: bench did not report: $line"; missed=1; }
+    done < "$expected"
+    others=$(grep '^ERROR' "$log" | grep -c -v -F -f "$expected" || true)
+    if [ "$missed" = 0 ] && [ "$others" = 0 ]; then
+      echo "$name: fails as expected, $(grep -c '^ERROR' "$log") errors"
+      grep -m 3 '^ERROR' "$log" || true
+    else
+      [ "$others" = 0 ] || echo "$name: $others errors of another kind"
+      grep -m 3 '^ERROR' "$log" || true
+      status=1
+    fi
   else
     echo "$name: did not run to its verdict"
     cat "$build/$name.log"
