@@ -6,7 +6,8 @@ ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
 SIGNOFF_CONFIG := signoff/dunmore_rpt.toml
 
-.PHONY: all ci-function signoff-function signoff own-checks feed-points occ-check occ-check-fault check-own-faults clean
+.PHONY: all ci-function signoff-function signoff own-checks feed-points occ-check occ-check-fault occ-result \
+        occ-result-fault check-own-faults clean
 
 all: place
 
@@ -58,8 +59,35 @@ occ-check:
 occ-check-fault:
 	bash tests/occ/run.sh --broken
 
+# The document names the commit of the run, marked when the controller, its bench or the generator
+# differ from it.
+OCC_COMMIT = $(shell git rev-parse --short=7 HEAD)$(if $(shell git status --porcelain -- rtl tests/occ tests/models scripts/occ_result.py),+local changes)
+OCC_RESULT = python3 scripts/occ_result.py --command "make occ-result" --commit "$(OCC_COMMIT)"
+
+occ-result:
+	bash tests/occ/run.sh; status=$$?; \
+	$(OCC_RESULT) --log $(BUILD)/occ/rpt_occ.log --log-name build/occ/rpt_occ.log \
+	    --out doc/results_clock_controller.rst || exit 1; \
+	exit $$status
+
+# A missing log, one cut before its verdict and one with a record of an older bench must each stop
+# the generator before it writes anything.
+occ-result-fault:
+	@mkdir -p $(BUILD)/occ
+	@rm -f $(BUILD)/occ/fault_result.rst
+	@for case in missing:'no simulation log' cut:'the run did not end' old_record:'capture 3: unparsed'; do \
+	    name=$${case%%:*}; log=tests/cases/occ_log_$$name.log; \
+	    if $(OCC_RESULT) --log $$log --out $(BUILD)/occ/fault_result.rst > $(BUILD)/occ/fault_$$name.txt 2>&1; then \
+	        echo "occ result accepted occ_log_$$name, but must fail"; exit 1; \
+	    fi; \
+	    grep -qF "$${case#*:}" $(BUILD)/occ/fault_$$name.txt || { cat $(BUILD)/occ/fault_$$name.txt; exit 1; }; \
+	    test ! -e $(BUILD)/occ/fault_result.rst || { echo "occ result wrote a document from occ_log_$$name"; exit 1; }; \
+	    cat $(BUILD)/occ/fault_$$name.txt; \
+	done
+	@echo "occ result fails on a missing, a cut and an older log as expected"
+
 # OWN CHECKS ON BAD INPUTS
-check-own-faults: check-layout-fault occ-check occ-check-fault reset-check-fault gating-check-fault scan-check-fault clock-check-fault
+check-own-faults: check-layout-fault occ-check occ-check-fault occ-result-fault reset-check-fault gating-check-fault scan-check-fault clock-check-fault
 
 clean:
 	rm -rf $(BUILD)/*
