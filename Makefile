@@ -87,7 +87,7 @@ occ-result-fault:
 	@echo "occ result fails on a missing, a cut and an older log as expected"
 
 # OWN CHECKS ON BAD INPUTS
-check-own-faults: check-layout-fault occ-check occ-check-fault occ-result-fault reset-check-fault gating-check-fault scan-check-fault clock-check-fault
+check-own-faults: check-layout-fault occ-check occ-check-fault occ-result-fault power-result-fault reset-check-fault gating-check-fault scan-check-fault clock-check-fault
 
 clean:
 	rm -rf $(BUILD)/*

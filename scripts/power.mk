@@ -13,18 +13,25 @@ POWER_NETLIST = $(abspath $(if $(filter command line,$(origin NETLIST)),$(NETLIS
 POWER_SPEF = $(if $(filter command line,$(origin SPEF)),$(abspath $(SPEF)))
 POWER_WORKLOAD_ACTIVITY ?= $(POWER_BUILD)/workload/activity.vcd
 POWER_IDLE_ACTIVITY ?= $(POWER_BUILD)/idle/activity.vcd
+POWER_SEED := 1
 
-.PHONY: power-activity power-ratio power-ratio-fault
+# The commit of a run, marked when the files that make its figures differ from it.
+POWER_COMMIT = $(shell git -C $(POWER_PROJECT) rev-parse --short=7 HEAD)$(if $(shell git -C $(POWER_PROJECT) \
+    status --porcelain -- scripts tb tests/models constraints tools),+local changes)
+
+.PHONY: power-activity power-ratio power-ratio-fault power-result power-result-fault
 
 # ACTIVITY
 power-activity:
 	@test -n "$(TB_FOUR_STATE_RUN)" || { echo "TB_FOUR_STATE_RUN is not set by the tools make include"; exit 1; }
 	bash $(POWER_SCRIPTS)/power_sources.sh $(POWER_NETLIST) $(POWER_BUILD)/sim
+	echo "$(POWER_COMMIT)" > $(POWER_BUILD)/sim/commit
 	@for run in $(POWER_RUNS); do \
 	    rm -rf $(POWER_BUILD)/$$run; \
 	    mkdir -p $(POWER_BUILD)/$$run; \
 	    echo "power: $$run run on $(POWER_NETLIST)"; \
-	    $(call TB_FOUR_STATE_RUN,$(POWER_BUILD)/sim/files.f,power_top,+test=$$run +seed=1 +dump=$(POWER_BUILD)/$$run/full.vcd) \
+	    echo "+test=$$run +seed=$(POWER_SEED)" > $(POWER_BUILD)/$$run/plusargs; \
+	    $(call TB_FOUR_STATE_RUN,$(POWER_BUILD)/sim/files.f,power_top,+test=$$run +seed=$(POWER_SEED) +dump=$(POWER_BUILD)/$$run/full.vcd) \
 	        > $(POWER_BUILD)/$$run/simulation.log 2>&1; \
 	    python3 $(POWER_SCRIPTS)/power_window.py $$run $(POWER_BUILD)/$$run/simulation.log \
 	        $(POWER_BUILD)/$$run/full.vcd $(POWER_BUILD)/$$run/activity.vcd || exit 1; \
@@ -32,9 +39,18 @@ power-activity:
 	done
 
 # RATIO
-# $(1) is the reports folder and $(2) the idle activity. The exit status is kept for the verdict.
+# $(1) is the reports folder and $(2) the idle activity. The exit status is kept for the verdict, and
+# the inputs are listed with their checksums for the result document.
 define power_report
+	rm -rf $(1)
 	mkdir -p $(1)
+	{ echo "commit=$(POWER_COMMIT)"; \
+	  echo "netlist=$(POWER_NETLIST)"; echo "netlist_sha256=$$(sha256sum < $(POWER_NETLIST) | cut -d ' ' -f 1)"; \
+	  echo "spef=$(POWER_SPEF)"; echo "spef_sha256=$(if $(POWER_SPEF),$$(sha256sum < $(POWER_SPEF) | cut -d ' ' -f 1))"; \
+	  echo "sdc=$(POWER_PROJECT)/constraints/func.sdc"; echo "limit=$(POWER_IDLE_LIMIT)"; \
+	  echo "workload_activity=$(POWER_WORKLOAD_ACTIVITY)"; \
+	  echo "workload_activity_sha256=$$(sha256sum < $(POWER_WORKLOAD_ACTIVITY) | cut -d ' ' -f 1)"; \
+	  echo "idle_activity=$(2)"; echo "idle_activity_sha256=$$(sha256sum < $(2) | cut -d ' ' -f 1)"; } > $(1)/inputs
 	POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) \
 	POWER_SDC=$(POWER_PROJECT)/constraints/func.sdc POWER_REPORTS=$(1) POWER_IDLE_LIMIT=$(POWER_IDLE_LIMIT) \
 	POWER_WORKLOAD_ACTIVITY=$(POWER_WORKLOAD_ACTIVITY) POWER_IDLE_ACTIVITY=$(2) \
@@ -69,3 +85,28 @@ power-ratio-fault:
 	    done < $(POWER_CASES)/power_$$case.expected; \
 	done
 	@echo "power check fails on an idle run at full load and on an activity of the clock ports alone as expected"
+
+# RESULT
+# The document is written from the last power-ratio run and the activity that it read, so it needs
+# make power-activity and make power-ratio first.
+POWER_RESULT = python3 $(POWER_SCRIPTS)/power_result.py --project $(POWER_PROJECT)
+
+power-result:
+	$(POWER_RESULT) --build $(POWER_BUILD) --out $(POWER_PROJECT)/doc/results_idle_power.rst
+
+# One case has no power-ratio run, one a run whose log was cut before its ratio, and one reads an
+# activity that was dumped again after the run. Each must stop the generator before it writes.
+power-result-fault:
+	@rm -rf $(POWER_BUILD)/result_cases
+	@mkdir -p $(POWER_BUILD)/result_cases
+	@for case in missing:'no power-ratio run' cut:'no ratio' redumped:'changed since the power-ratio run'; do \
+	    name=$${case%%:*}; out=$(POWER_BUILD)/result_cases/$$name; \
+	    if [ -d $(POWER_CASES)/power_result_$$name ]; then cp -r $(POWER_CASES)/power_result_$$name $$out; fi; \
+	    if $(POWER_RESULT) --build $$out --out $$out.rst > $$out.txt 2>&1; then \
+	        echo "power result accepted power_result_$$name, but must fail"; exit 1; \
+	    fi; \
+	    grep -qF "$${case#*:}" $$out.txt || { cat $$out.txt; exit 1; }; \
+	    test ! -e $$out.rst || { echo "power result wrote a document from power_result_$$name"; exit 1; }; \
+	    cat $$out.txt; \
+	done
+	@echo "power result fails without a run, on a cut log and on a changed activity as expected"
