@@ -29,6 +29,11 @@ export CTS_TOOL_ARGS = -max_skew $$(CTS_SKEW_LIMIT)
 # Settings of laypnr's own, kept in the database from the clock tree on.
 export LAYOUT_TOOL_TCL = $(TOOLS_DIR)/layout_settings.tcl
 
+# TIMING ECO
+# laypnr's hold repair also pads ends that meet the margin narrowly, which put some 870 buffers on
+# the routed layout for 33 ends that missed it. -hold_missed_only keeps the ECO to the ends that miss.
+export ECO_HOLD_TOOL_ARGS = -hold_missed_only
+
 # SIMULATION
 # Four-state runs of the testbench: a file list, the top module and the plusargs.
 TB_FOUR_STATE_RUN = poppy sim --threads 4 -f $(1) --top $(2) $(3)
