@@ -233,6 +233,45 @@ foreach domain $::env(SCAN_CLOCKS) {
     set ordered [serpentine [dict get $flops $domain] $band]
     set count [dict get $counts $domain]
     set total [llength $ordered]
+
+    # A stretch of flops without a reset, such as a table, can fill a whole chain. Its last flop is
+    # then traded for the nearest flop along the serpentine that may end a chain, taken from a
+    # chain that keeps another.
+    set ends [lmap inst $ordered {expr {![first_stage $inst $domain_of] && [has_reset $inst]}}]
+    for {set part 0} {$part < $count} {incr part} {
+        set first [expr {$part * $total / $count}]
+        set last [expr {($part + 1) * $total / $count - 1}]
+        if {[lsearch [lrange $ends $first $last] 1] >= 0} {
+            continue
+        }
+        set best -1
+        for {set index 0} {$index < $total} {incr index} {
+            if {![lindex $ends $index] || ($index >= $first && $index <= $last)} {
+                continue
+            }
+            set owner 0
+            while {$index > ($owner + 1) * $total / $count - 1} {
+                incr owner
+            }
+            set from [expr {$owner * $total / $count}]
+            set to [expr {($owner + 1) * $total / $count - 1}]
+            if {[llength [lsearch -all [lrange $ends $from $to] 1]] < 2} {
+                continue
+            }
+            if {$best < 0 || abs($index - $last) < abs($best - $last)} {
+                set best $index
+            }
+        }
+        if {$best < 0} {
+            utl::error FLW 913 "Scan chain [expr {$chain + $part}] has no flop with a reset that may end it."
+        }
+        foreach list {ordered ends} {
+            set value [lindex [set $list] $best]
+            set $list [lreplace [set $list] $best $best [lindex [set $list] $last]]
+            set $list [lreplace [set $list] $last $last $value]
+        }
+    }
+
     for {set part 0} {$part < $count} {incr part} {
         set first [expr {$part * $total / $count}]
         set last [expr {($part + 1) * $total / $count - 1}]
@@ -286,3 +325,7 @@ foreach domain $::env(SCAN_CLOCKS) {
 }
 close $chain_file
 global_connect
+
+if {[info exists ::env(DOMAIN_REGIONS)] && [llength $::env(DOMAIN_REGIONS)]} {
+    source $::env(FLOW_DIR)/domain_regions.tcl
+}
