@@ -16,10 +16,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# test_mode high and scan_en low: the controllers pass their functional pulses and every scan flop
-# takes its functional data.
+# test_mode high selects scan_clk at the hclk mux.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# With scan_en low each clock controller selects its pulse gate. The select pins are held here instead
+# of scan_en, so that the fall of scan_en stays free and is timed to every scan enable.
+set_case_analysis 0 [get_pins {u_rx_occ.u_select.u_cell/S u_tx_occ.u_select.u_cell/S}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -62,8 +63,18 @@ set_output_delay {*}$scan_ports -max 10.0 $ahb_outputs
 set_output_delay {*}$scan_ports -min 0.0 $ahb_outputs
 
 # SOUTH: TEST PINS
-# scan_en is held low, so every scan flop takes D and the chain ports carry nothing that a capture
-# pulse stores. They keep a one-period bound so that no port is left untimed.
+# A clock controller sends its first pulse no sooner than three link periods after scan_en falls at the
+# port (two synchronizer stages and the pulse enable). scan_en is launched from the link clocks with no
+# budget, so one link period bounds its fall at every flop, with two to spare in the link domains. The
+# hclk domain captures on scan_clk, against which shift times the same paths with the tester's budget.
+# scan_en rises again only after both pulses.
+set_input_delay 0.0 -clock rx_clk [get_ports scan_en]
+set_input_delay 0.0 -clock tx_clk -add_delay [get_ports scan_en]
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en] ;# rises after the pulses
+
+# Every scan flop takes D, so the chain ports carry nothing that a capture pulse stores. They keep a
+# one-period bound so that no port is left untimed.
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*] ;# unread in capture
 set_max_delay 8.333 -ignore_clock_latency -to [get_ports scan_out*] ;# unread in capture

@@ -75,8 +75,8 @@ set_input_delay {*}$hclk_ports -max 4.0 [get_ports hresetn]
 set_input_delay {*}$hclk_ports -min 0.0 [get_ports hresetn]
 
 # SOUTH: TEST PINS
-set_input_delay {*}$scan_ports -max 5.0 [get_ports {scan_in* scan_en}]
-set_input_delay {*}$scan_ports -min 0.0 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$scan_ports -max 5.0 [get_ports scan_in*]
+set_input_delay {*}$scan_ports -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$scan_ports -max 5.0 [get_ports scan_out*]
 set_output_delay {*}$scan_ports -min 0.0 [get_ports scan_out*]
 
@@ -94,9 +94,14 @@ set_input_delay 0.0 -clock tx_clk -add_delay [get_ports test_mode]
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode] ;# static in every mode
 
-# scan_en moves only in shift, when scan_clk clocks every flop. Capture and functional operation hold
-# it constant, so its paths to the functional clocks are never timed.
-set_false_path -from [get_ports scan_en] -to [get_clocks {rx_clk tx_clk hclk}]
+# scan_en is bounded by one link period from the port to every flop and clock gate, as capture bounds
+# its fall. That also meets the tester's scan_clk budget in shift with room to spare. Hold is left to
+# the mode files. Functional operation holds it low, so it never meets hclk.
+set_input_delay 0.0 -clock rx_clk [get_ports scan_en]
+set_input_delay 0.0 -clock tx_clk -add_delay [get_ports scan_en]
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en] ;# timed in the mode files
+set_false_path -from [get_ports scan_en] -to [get_clocks hclk] ;# low in functional operation
 
 # LINK PORTS IN SHIFT
 # In shift the tester drives and strobes the link ports against scan_clk, which then clocks the link

@@ -16,9 +16,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# test_mode and scan_en high select scan_clk at every clock mux and the shift path of every scan flop.
+# test_mode high selects scan_clk at the hclk mux.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+# Each clock controller selects scan_clk from test_mode and scan_en together. The select pins are held
+# here instead of scan_en, so that scan_en stays free and is timed to every scan enable.
+set_case_analysis 1 [get_pins {u_rx_occ.u_select.u_cell/S u_tx_occ.u_select.u_cell/S}]
+# scan_en also enters each controller through a two-flop synchronizer on its link clock. It stays high
+# through shift, so the first stages are held with it, and its fall into the controllers is timed in
+# capture.
+set_case_analysis 1 [get_pins {u_rx_occ.u_scan_en_sync.first_stage$_DFF_PN0_/D u_tx_occ.u_scan_en_sync.first_stage$_DFF_PN0_/D}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -32,8 +38,8 @@ set_timing_derate -late -net_delay 1.05
 
 # TEST PINS
 set scan_ports [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_ports -max 5.0 [get_ports scan_in*]
-set_input_delay {*}$scan_ports -min 0.0 [get_ports scan_in*]
+set_input_delay {*}$scan_ports -max 5.0 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$scan_ports -min 0.0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$scan_ports -max 5.0 [get_ports scan_out*]
 set_output_delay {*}$scan_ports -min 0.0 [get_ports scan_out*]
 

@@ -605,6 +605,43 @@ buffer between. Two exceptions are allowed by their protocols:
 IDLE completes with zero wait states. Port drivers and loads are given in the
 integration notes.
 
+Test pins
+~~~~~~~~~
+
+``test_mode`` is static. ``scan_en`` switches between shift and capture, and
+reaches every scan flop's scan enable, the four root gates' test enables and
+both clock controllers. It is timed in both test modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Reference
+     - Budget
+   * - ``shift``
+     - ``scan_in``, ``scan_en`` (inputs), ``scan_out`` (outputs)
+     - ``scan_clk``, mean arrival
+     - 0 to 5 ns outside the block
+   * - ``capture``
+     - fall of ``scan_en``
+     - its own edge at the port
+     - 8.333 ns to every flop and clock gate
+
+In ``shift`` the tester drives ``scan_en`` like ``scan_in``, so its setup and
+hold at every scan enable are timed against ``scan_clk``. In ``capture`` each
+clock controller sends its first pulse no sooner than three link periods
+(25 ns) after ``scan_en`` falls at the port: two synchronizer stages and the
+pulse enable. One link period is therefore a safe bound on the fall at every
+link-domain flop, and the controller bench asserts a wait of at least
+3 x 8.333 - 2.7 = 22.3 ns in every capture (the 2.7 ns allows for the
+synchronizer's clock arriving up to the insertion limit after the edge that
+samples the fall). The ``hclk`` domain captures on ``scan_clk``, against which
+``shift`` times the same paths. ``scan_en`` rises again only after both pulses,
+so it has no hold check in ``capture``. Case analysis holds only the
+controllers' selects (and, in ``shift``, their synchronizers' first stages)
+and the ``hclk`` test mux, never the ``scan_en`` port in a test mode.
+
 Floorplan
 ---------
 
