@@ -28,7 +28,7 @@ signoff-function:
 # Every level from the committed files to GDS, then the sign-off command and the project's own
 # checks on the final layout. Each runs even when an earlier one fails; make ends with a failure
 # if any did.
-FINAL := $(FLOW_RESULTS)/6_final
+FINAL := $(FINAL_RESULTS)/6_final
 SIGNOFF_OUT := $(BUILD)/signoff/dunmore_rpt
 
 signoff: gds handoff

@@ -3,6 +3,9 @@ include $(FLOW_PROJECT)/tools/tools.mk
 
 FLOW_BUILD := $(FLOW_PROJECT)/build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/dunmore_rpt/base
+# The final layout is the timing ECO's, a variant of its own that starts from the base variant's.
+ECO_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/dunmore_rpt/eco
+FINAL_RESULTS := $(ECO_RESULTS)
 FLOW_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/dunmore_rpt/base
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 SYNTH_DIR := $(FLOW_BUILD)/synth
@@ -29,7 +32,7 @@ define config_stamp
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
-.PHONY: synth floorplan place cts route gds final handoff flow-ci equiv early check-layout check-layout-fault FORCE
+.PHONY: synth floorplan place cts route eco gds final handoff flow-ci equiv early check-layout check-layout-fault FORCE
 
 # SYNTHESIS
 $(FLOW_STAMPS)/synth: $(RTL_FILES) $(SYNTH_INPUTS) $(FLOW_PROJECT)/constraints/flow.sdc FORCE
@@ -83,7 +86,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLO
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 # PLACEMENT
-$(FLOW_STAMPS)/stitch: $(FLOW_PROJECT)/flow/scan_stitch.tcl FORCE
+$(FLOW_STAMPS)/stitch: $(FLOW_PROJECT)/flow/scan_stitch.tcl $(FLOW_PROJECT)/flow/domain_regions.tcl FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/placed: $(FLOW_PROJECT)/flow/placed.tcl FORCE
 	$(content_stamp)
@@ -131,7 +134,47 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/finish
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-gds final: $(FLOW_RESULTS)/6_final.gds
+# TIMING ECO
+# The routed layout is repaired once more on the parasitics that sign-off extracts from it for each
+# corner, since every repair before it ran on estimated wires. The result is a variant of its own,
+# which the final report and the GDS merge then finish as usual.
+ECO_BUILD := $(FLOW_BUILD)/eco
+ECO_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/dunmore_rpt/eco
+ECO_HOLD_MARGIN ?= 0.05
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=eco \
+           OPENROAD_EXE=$(PNR_EXE)
+
+$(FLOW_STAMPS)/eco: $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/flow/constraints_after_tree.tcl \
+                    $(FLOW_PROJECT)/constraints/flow.sdc FORCE
+	@mkdir -p $(dir $@)
+	@(cat $(filter-out FORCE,$^); echo $(ECO_HOLD_MARGIN)) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO_BUILD)/parasitics/slow.spef: $(FLOW_RESULTS)/6_final.gds
+	rm -rf $(ECO_BUILD)/signoff $(ECO_BUILD)/parasitics
+	mkdir -p $(ECO_BUILD)/parasitics
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=base --out $(ECO_BUILD)/signoff -j 8 \
+	    > $(ECO_BUILD)/signoff.log 2>&1 || { tail -20 $(ECO_BUILD)/signoff.log; exit 1; }
+	cp $(ECO_BUILD)/signoff/parasitics/fast_*.spef $(ECO_BUILD)/parasitics/fast.spef
+	cp $(ECO_BUILD)/signoff/parasitics/slow_*.spef $(ECO_BUILD)/parasitics/slow.spef
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_BUILD)/parasitics/slow.spef $(FLOW_STAMPS)/eco
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	rm -f $@
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_SPEF_slow=$(ECO_BUILD)/parasitics/slow.spef ECO_SPEF_fast=$(ECO_BUILD)/parasitics/fast.spef
+	$(LAYOUT_LOG_CHECK) $(ECO_LOGS)/6_0_eco.log || { rm -f $@; exit 1; }
+	@grep -q '^ECO after' $(ECO_LOGS)/6_0_eco.log || { rm -f $@; exit 1; }
+	@grep -E '^ECO' $(ECO_LOGS)/6_0_eco.log
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_report do-gds
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+gds final: $(ECO_RESULTS)/6_final.gds
 
 include $(FLOW_PROJECT)/flow/handoff.mk
 

@@ -7,7 +7,7 @@ HANDOFF := $(FLOW_BUILD)/handoff
 HANDOFF_WORK := $(FLOW_BUILD)/handoff_work
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture
-HANDOFF_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/handoff.tcl
+HANDOFF_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/handoff.tcl HANDOFF_ODB=$(FINAL_RESULTS)/6_final.odb
 
 # The functional view keeps the name dunmore_rpt_CORNER, and a test view is dunmore_rpt_MODE_CORNER.
 handoff_library = dunmore_rpt_$(if $(filter func,$(1)),,$(1)_)$(2)
@@ -20,16 +20,24 @@ HANDOFF_VIEWS := dunmore_rpt.gds dunmore_rpt.v dunmore_rpt.lef dunmore_rpt_scan_
 .PHONY: chain-list-fault view-check-fault
 
 # ABSTRACT
-$(HANDOFF)/dunmore_rpt.lef: $(FLOW_RESULTS)/6_final.odb $(FLOW_PROJECT)/flow/handoff.tcl
+$(HANDOFF)/dunmore_rpt.lef: $(FINAL_RESULTS)/6_final.odb $(FLOW_PROJECT)/flow/handoff.tcl
 	@mkdir -p $(HANDOFF)
 	$(HANDOFF_RUN) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=abstract RUN_LOG_NAME_STEM=handoff_abstract
 
 # PARASITICS
-$(HANDOFF)/dunmore_rpt_%.spef: $(FLOW_RESULTS)/6_final.odb $(FLOW_PROJECT)/flow/handoff.tcl
-	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	$(HANDOFF_RUN) HANDOFF_DIR=$(HANDOFF_WORK) HANDOFF_VIEW=parasitics CORNERS=$* RUN_LOG_NAME_STEM=handoff_spef_$*
-	test -s $(HANDOFF_WORK)/$(notdir $@)
-	mv $(HANDOFF_WORK)/$(notdir $@) $@
+# The parasitics are those that the sign-off command extracts from the final layout, with maximum RC
+# at the slow corner, minimum RC at the fast one and nominal RC at the typical one. The platform's own
+# extraction rules hold a single corner.
+$(HANDOFF_WORK)/signoff/report.json: $(FINAL_RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF_WORK)
+	rm -rf $(HANDOFF_WORK)/signoff
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(HANDOFF_WORK)/signoff -j 8 \
+	    > $(HANDOFF_WORK)/signoff.log 2>&1 || { tail -20 $(HANDOFF_WORK)/signoff.log; exit 1; }
+
+$(HANDOFF)/dunmore_rpt_%.spef: $(HANDOFF_WORK)/signoff/report.json
+	@mkdir -p $(HANDOFF)
+	test -s $(firstword $(wildcard $(HANDOFF_WORK)/signoff/parasitics/$*_*.spef))
+	cp $(HANDOFF_WORK)/signoff/parasitics/$*_*.spef $@
 
 # TIMING VIEWS
 # Every view must hold the five test pins, each with an arc unless its mode holds it constant or
@@ -55,7 +63,7 @@ view_check = set -o pipefail; VIEW_LIBERTY=$(1).lib VIEW_HELD=$(1).held VIEW_ARC
 
 # $(1) is the mode and $(2) the corner.
 define timing_view
-$(HANDOFF)/$(call handoff_library,$(1),$(2)).lib: $(FLOW_RESULTS)/6_final.odb $(HANDOFF)/dunmore_rpt_$(2).spef \
+$(HANDOFF)/$(call handoff_library,$(1),$(2)).lib: $(FINAL_RESULTS)/6_final.odb $(HANDOFF)/dunmore_rpt_$(2).spef \
         $(FLOW_PROJECT)/constraints/$(1).sdc $(FLOW_PROJECT)/flow/handoff.tcl $(VIEW_CHECK)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	rm -f $(addprefix $(HANDOFF_WORK)/$(call handoff_library,$(1),$(2)),.lib .held .check.log)
@@ -77,14 +85,14 @@ $(HANDOFF)/%.sdc: $(FLOW_PROJECT)/constraints/%.sdc
 # The flow's list is traced again in the final netlist, so the hand-off list follows the layout.
 CHAIN_LIST := $(FLOW_PROJECT)/scripts/chain_list.py
 
-$(HANDOFF)/dunmore_rpt_scan_chains.txt: $(FLOW_RESULTS)/6_final.gds $(CHAIN_LIST) $(FLOW_PROJECT)/scripts/netlist_reader.py
+$(HANDOFF)/dunmore_rpt_scan_chains.txt: $(FINAL_RESULTS)/6_final.gds $(CHAIN_LIST) $(FLOW_PROJECT)/scripts/netlist_reader.py
 	@mkdir -p $(HANDOFF)
-	python3 $(CHAIN_LIST) --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt --out $@
+	python3 $(CHAIN_LIST) --netlist $(FINAL_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt --out $@
 
 # LAYOUT AND NETLIST
-$(HANDOFF)/dunmore_rpt.gds $(HANDOFF)/dunmore_rpt.v: $(HANDOFF)/dunmore_rpt.%: $(FLOW_RESULTS)/6_final.gds
+$(HANDOFF)/dunmore_rpt.gds $(HANDOFF)/dunmore_rpt.v: $(HANDOFF)/dunmore_rpt.%: $(FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.$* $@
+	cp $(FINAL_RESULTS)/6_final.$* $@
 
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	@ls -l $^

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(HANDOFF_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set out $::env(HANDOFF_DIR)
 set name $::env(DESIGN_NAME)
@@ -12,18 +12,7 @@ if {$view eq "abstract"} {
     exit
 }
 
-# PARASITICS
-# The platform's rules file holds a single model (DensityRate 1 0, one DensityModel block), so
-# index 0 is the only one that define_process_corner can select, and every corner gets it. Slow,
-# typ and fast therefore share one RC, with no max or min RC. Each corner is still extracted in a
-# session of its own, so a rules file with more models needs only its index below.
 set corner $::env(CORNERS)
-if {$view eq "parasitics"} {
-    define_process_corner -ext_model_index [dict get {slow 0 typ 0 fast 0} $corner] $corner
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $out/${name}_$corner.spef
-    exit
-}
 if {$view ne "timing"} {
     error "unknown hand-off view $view"
 }

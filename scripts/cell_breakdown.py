@@ -8,7 +8,7 @@ import sys
 # FLOW STAGES
 # A stage's DEF holds every cell added up to the end of that stage.
 STAGES = ['synthesis', 'floorplan', 'global-placement', 'placement-repair', 'clock-tree',
-          'global-route', 'detailed-route', 'fill']
+          'global-route', 'detailed-route', 'fill', 'timing-eco']
 ANY = set(STAGES)
 
 # CLASSES
@@ -17,10 +17,11 @@ GROUPS = [
     ('Logic from synthesis', ['scan flops', 'flops', 'other logic']),
     ('Clocking', ['clock gates', 'clock controllers and test clock mux', 'clock-tree buffers and inverters',
                   'always-on branch buffers']),
-    ('Hold buffers', ['hold, after the tree', 'hold, at global route']),
+    ('Hold buffers', ['hold, after the tree', 'hold, at global route', 'hold, timing ECO']),
     ('Setup and slew repair', ['buffers, timing-driven placement', 'buffers, repair_design at placement',
                                'buffers, after the tree', 'buffers, at global route',
-                               'gates rebuilt, after the tree', 'gates rebuilt, at global route']),
+                               'buffers, timing ECO', 'gates rebuilt, after the tree',
+                               'gates rebuilt, at global route']),
     ('Other', ['port buffers', 'tie cells', 'antenna diodes', 'tap cells', 'macros']),
 ]
 CLASSES = [row for _, rows in GROUPS for row in rows]
@@ -51,7 +52,7 @@ def make_rules(clock_logic):
         ('macro', lef_class_is('BLOCK'), {stage: 'macros' for stage in ANY}),
         ('tie', master_is(r'sg13g2_tie(hi|lo)'), {stage: 'tie cells' for stage in ANY}),
         ('antenna diode', lef_class_is('CORE ANTENNACELL'),
-         {'global-route': 'antenna diodes', 'detailed-route': 'antenna diodes'}),
+         {'global-route': 'antenna diodes', 'detailed-route': 'antenna diodes', 'timing-eco': 'antenna diodes'}),
         ('tap', lef_class_is('CORE WELLTAP'), {'floorplan': 'tap cells'}),
         ('clock controller', controller, {'synthesis': 'clock controllers and test clock mux'}),
         ('clock gate', master_is(r'sg13g2_s?lgcp_\d+'), {'synthesis': 'clock gates'}),
@@ -62,15 +63,17 @@ def make_rules(clock_logic):
         ('clock-tree cell', name_is(r'(clkbuf|clkload)_\w+'), {'clock-tree': 'clock-tree buffers and inverters'}),
         ('always-on buffer', name_is(r'\w+_always_on_buffer'), {'clock-tree': 'always-on branch buffers'}),
         ('hold buffer', name_is(r'hold\d+'),
-         {'clock-tree': 'hold, after the tree', 'global-route': 'hold, at global route'}),
+         {'clock-tree': 'hold, after the tree', 'global-route': 'hold, at global route',
+          'timing-eco': 'hold, timing ECO'}),
         ('port buffer', name_is(r'(input|output)\d+'), {'global-placement': 'port buffers'}),
         ('own port buffer', name_is(r'\w+_port\d*'), {'clock-tree': 'port buffers'}),
         ('rebuffer', name_is(r'(rebuffer|split)\d+'),
          {'global-placement': 'buffers, timing-driven placement', 'clock-tree': 'buffers, after the tree',
-          'global-route': 'buffers, at global route'}),
+          'global-route': 'buffers, at global route', 'timing-eco': 'buffers, timing ECO'}),
         ('design repair buffer', name_is(r'(fanout|load_slew|max_cap|max_length|wire)\d+'),
          {'global-placement': 'buffers, timing-driven placement',
-          'placement-repair': 'buffers, repair_design at placement', 'global-route': 'buffers, at global route'}),
+          'placement-repair': 'buffers, repair_design at placement', 'global-route': 'buffers, at global route',
+          'timing-eco': 'buffers, timing ECO'}),
         ('rebuilt gate', name_is(r'(remap|clone)\d+'),
          {'clock-tree': 'gates rebuilt, after the tree', 'global-route': 'gates rebuilt, at global route'}),
     ]

@@ -7,7 +7,7 @@ CLOCK_BUILD ?= $(CLOCK_PROJECT)/build/clock
 # The routed DEF is never a prerequisite, because the flow has a rule that would then build it.
 # A SPEF for one corner is given as CLOCK_SPEF_slow, CLOCK_SPEF_typ or CLOCK_SPEF_fast, and
 # otherwise each run extracts its own.
-CLOCK_DEF ?= $(CLOCK_PROJECT)/build/flow/results/ihp-sg13g2/dunmore_rpt/base/6_final.def
+CLOCK_DEF ?= $(CLOCK_PROJECT)/build/flow/results/ihp-sg13g2/dunmore_rpt/eco/6_final.def
 
 # CORNERS, MODES AND LIMITS
 CLOCK_CORNERS ?= slow typ fast

@@ -2,13 +2,15 @@ include = ["signoff/dunmore_rpt.limits.toml", "signoff/dunmore_rpt.sources.toml"
 design = "design.json"
 
 # The flow's build folder; another one is given with -D build=FOLDER.
+# The final layout is the timing ECO's; its input is the variant base.
 [vars]
 build = "build/flow"
+variant = "eco"
 
 [files]
 synth = "$build/synth/dunmore_rpt.v"
-def = "$build/results/ihp-sg13g2/dunmore_rpt/base/6_final.def"
-gds = "$build/results/ihp-sg13g2/dunmore_rpt/base/6_final.gds"
+def = "$build/results/ihp-sg13g2/dunmore_rpt/$variant/6_final.def"
+gds = "$build/results/ihp-sg13g2/dunmore_rpt/$variant/6_final.gds"
 
 # MODES
 [[mode]]
@@ -55,6 +57,11 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hrdata*", "hreadyout", "hresp"]
