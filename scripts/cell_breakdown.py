@@ -79,6 +79,36 @@ def make_rules(clock_logic):
     ]
 
 
+# FANOUT FLOOR
+# Liberty allows a fanout of 8, so a net with N loads needs at least ceil((N - 8) / 7) buffers. The
+# floorplan's nets give the floor that repair cannot go below; clock nets are the tree's.
+FANOUT_LIMIT = 8
+CLOCK_PINS = {'CLK', 'A_CLK', 'B_CLK'}
+
+
+def fanout_floor(path, problems):
+    with open(path) as def_file:
+        text = def_file.read()
+    found = re.search(r'^NETS (\d+) ;\n(.*?)^END NETS', text, re.S | re.M)
+    if not found:
+        problems.append(f'{path}: no NETS section')
+        return []
+    statements = [statement for statement in found.group(2).split(';') if statement.strip()]
+    if len(statements) != int(found.group(1)):
+        problems.append(f'{path}: {len(statements)} nets read, {found.group(1)} declared')
+    floors = []
+    for statement in statements:
+        named = re.match(r'\s*- (\S+)', statement)
+        if not named:
+            problems.append(f'{path}: net statement not read: {statement.strip()[:60]}')
+            continue
+        pins = re.findall(r'\( (\S+) (\S+) \)', statement)
+        loads = len(pins) - 1
+        if loads > FANOUT_LIMIT and not any(pin in CLOCK_PINS for _, pin in pins):
+            floors.append((-(-(loads - FANOUT_LIMIT) // (FANOUT_LIMIT - 1)), loads, named.group(1).replace('\\', '')))
+    return sorted(floors, reverse=True)
+
+
 class Cell:
     def __init__(self, name, master, lef_class, area):
         self.name = name
@@ -291,7 +321,7 @@ def main():
             parser.error(f'--stage {entry}: expected STAGE=DEF with STAGE one of {", ".join(STAGES[1:-1])}')
         given.append((stage, path))
     given.sort(key=lambda entry: STAGES.index(entry[0]))
-    given.append(('fill', args.final))
+    given.append((STAGES[-1], args.final))
     if len({stage for stage, _ in given}) != len(given):
         parser.error('a stage is given twice')
 
@@ -328,6 +358,14 @@ def main():
     missing = print_table(counts, areas, left_out, args.final, len(final))
     if missing and not problems:
         problems.append(f'{missing:,} components in no class and with no reason given')
+
+    floorplan = dict(given).get('floorplan')
+    if floorplan:
+        floors = fanout_floor(floorplan, problems)
+        widest = ', '.join(f'{name} {loads:,} loads' for _, loads, name in floors[:3])
+        print()
+        print(f'Fanout limit {FANOUT_LIMIT}: {len(floors):,} signal nets of the floorplan have more loads and need at least '
+              f'{sum(floor for floor, _, _ in floors):,} buffers ({widest})')
 
     if problems:
         print()

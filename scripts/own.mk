@@ -131,8 +131,9 @@ CELLS_CASE := $(CHECK_CASES)/cells_bad
 cell-breakdown:
 	python3 $(CHECK_SCRIPTS)/cell_breakdown.py $(CELLS_ARGS) --final $(CELLS_DEF) $(addprefix --stage ,$(CELLS_STAGES))
 
-# The case has an unparsed line, a cell of no class, a master without a LEF view and a hold buffer
-# whose stage the two DEFs given cannot tell. Each must be reported, and nothing else.
+# The case has an unparsed line, a cell of no class, a master without a LEF view, a hold buffer
+# whose stage the two DEFs given cannot tell and a floorplan without nets. Each must be reported,
+# and nothing else.
 cell-breakdown-fault:
 	mkdir -p $(CHECK_BUILD)/cells
 	! python3 $(CHECK_SCRIPTS)/cell_breakdown.py $(CELLS_ARGS) --final $(CELLS_CASE)/final.def \
@@ -141,7 +142,7 @@ cell-breakdown-fault:
 	@while read -r line; do \
 	    grep -qF -- "$$line" $(CHECK_BUILD)/cells/bad.log || { echo "cell breakdown missed: $$line"; exit 1; }; \
 	done < $(CELLS_CASE)/expected.txt
-	@test $$(grep -c '^cell breakdown: ' $(CHECK_BUILD)/cells/bad.log) -eq 6
+	@test $$(grep -c '^cell breakdown: ' $(CHECK_BUILD)/cells/bad.log) -eq 7
 	@echo "cell breakdown fails on cells_bad as expected"
 
 # CLOCK DOMAIN PICTURE
