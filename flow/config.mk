@@ -68,10 +68,14 @@ export CTS_BUF_DISTANCE = 100
 # limit lies well inside the specification's 0.6 ns, leaving room for routing and the SRAM lead.
 export CTS_SKEW_LIMIT = 0.15
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+# The smallest inverters and buffers are left out of the tree. On R5 the forward branch of tx_clk,
+# padded to match the replay branch, ended in sg13g2_inv_1 and inv_2 stages whose delay grew most
+# with the routed wires, and it arrived 0.13 ns after the farthest flop.
+export CTS_BUF_LIST = sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # CTS_ARGS replaces the stock flags, so the fanout limit is repeated here. CTS_TOOL_ARGS comes from
 # the tool include.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                  -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list "$(CTS_BUF_LIST)" $(CTS_TOOL_ARGS)
 
 # ROUTING
 # Signals stay on Metal2 to Metal5, and Metal1 keeps to the cells' pins and the rails.
