@@ -31,20 +31,24 @@ signoff-function:
 FINAL := $(FINAL_RESULTS)/6_final
 SIGNOFF_OUT := $(BUILD)/signoff/dunmore_rpt
 
+# SIGNOFF_ARGS passes options such as --record or --release to the sign-off command.
 signoff: gds handoff
-	signoff run $(SIGNOFF_CONFIG) -j 8; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 own-checks:
 	$(MAKE) occ-check
+	$(MAKE) occ-result
 	$(MAKE) reset-check
 	$(MAKE) reset-check NETLIST=$(FINAL).v
 	$(MAKE) scan-check NETLIST=$(FINAL).v CHAINS=$(FLOW_RESULTS)/scan_chains.txt
 	$(MAKE) gating-check NETLIST=$(FINAL).v
 	$(MAKE) clock-check CLOCK_DEF=$(FINAL).def
+	$(MAKE) cell-breakdown
 	$(MAKE) power-activity NETLIST=$(FINAL).v
 	$(MAKE) power-ratio NETLIST=$(FINAL).v SPEF=$(FINAL).spef
+	$(MAKE) power-result
 
 # SUPPLY FEED POINTS
 # The IR-drop check feeds the grid where the chip reaches it, at the ends of the TopMetal2 straps.
