@@ -839,42 +839,49 @@ Signals route on Metal1 to Metal5. Static IR drop is at most 2% per rail.
 Size plan
 ---------
 
-The cell counts below are planned as placed at ``WINDOW`` = 96. The first
-synthesis replaces them.
+The plan was 31,000 cells as placed at ``WINDOW`` = 96, of which 3,000 were
+tree, hold and repair buffers. The first synthesis gave 45,979 cells at 96 and
+35,451 at 64, so ``WINDOW`` is 64, the lowest legal value
+(``runs/trial_synthesis.rst``). The per-packet state that scales with
+``WINDOW`` (receive scoreboard, storage-order list, replay table with its
+start times) is kept in flops.
+
+The design needs about 43,600 cells as placed. The breakdown below is that of
+the final layout (run R6, ``make cell-breakdown``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
+   * - Purpose
      - Cells
-   * - Receive
-     - 7,000
-   * - Reorder buffer
-     - 3,500
-   * - Extractor
-     - 2,500
-   * - Transmitter
-     - 3,000
-   * - Replay unit
-     - 8,000
-   * - Register port
-     - 3,500
-   * - Clocking and synchronizers
-     - 500
-   * - Tree, hold and repair buffers
-     - 3,000
+   * - Logic from synthesis (6,687 scan flops and 23,551 other cells)
+     - 30,238
+   * - Clock gates, clock controllers and the ``hclk`` test mux
+     - 27
+   * - Clock-tree cells, always-on branch buffers included
+     - 1,739
+   * - Hold buffers (752 after the tree, 384 at global route, 5 in the ECO)
+     - 1,141
+   * - Setup, slew and fanout repair (5,336 in timing-driven placement, 538 at
+       placement, 557 after the tree, 1,027 at global route, 497 gates rebuilt)
+     - 7,955
+   * - Port buffers
+     - 311
+   * - Tie cells on the reset pins of flops without a reset
+     - 2,126
+   * - Antenna diodes
+     - 40
+   * - SRAMs
+     - 8
    * - Total
-     - 31,000
+     - 43,585
 
-The per-packet state that scales with ``WINDOW`` (receive scoreboard,
-storage-order list, replay table with its start times) is kept in flops.
-After the first synthesis ``WINDOW`` is set within 64 to 128 to come nearest
-31,000 cells as placed, and the README reports the placed count.
-
-The first synthesis gave 45,979 cells at ``WINDOW`` = 96 and 35,451 at 64,
-so ``WINDOW`` is 64, the lowest legal value (``runs/trial_synthesis.rst``).
-At 64 the placed count is about 42,000, of which about 4,700 are tie cells on
-the reset pins of flops without a reset.
+Liberty's fanout limit of 8 holds on signals as on clocks, and the
+floorplan's 584 signal nets with more loads need at least 3,594 buffers
+(``scan_en`` alone 955). That, the tie cells that every flop without a reset
+needs (the kit has no scan flop without one) and the hold buffers into the
+SRAMs make up most of the difference to the plan. The specification's ceiling
+is 62,000.
 
 Verification
 ------------
