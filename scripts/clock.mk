@@ -9,13 +9,31 @@ CLOCK_BUILD ?= $(CLOCK_PROJECT)/build/clock
 # otherwise each run extracts its own.
 CLOCK_DEF ?= $(CLOCK_PROJECT)/build/flow/results/ihp-sg13g2/dunmore_rpt/base/6_final.def
 
+# The synthesized netlist tells the cells that the layout added on a hold path from those of
+# synthesis. It is never a prerequisite either.
+CLOCK_SYNTH_NETLIST ?= $(CLOCK_PROJECT)/build/flow/synth/dunmore_rpt.v
+
 # CORNERS, MODES AND LIMITS
 CLOCK_CORNERS ?= slow typ fast
-CLOCK_MODES := func capture
+CLOCK_MODES := func capture shift
 CLOCK_CLOCKS_func := rx_clk tx_clk hclk
 CLOCK_CLOCKS_capture := rx_clk tx_clk
+CLOCK_CLOCKS_shift := scan_clk
 CLOCK_MAX_INSERTION_NS := 2.7
 CLOCK_MAX_SKEW_NS := 0.6
+
+# SHIFT TREES, HOLD PATHS AND SCAN ENABLE
+# In shift scan_clk reaches the three trees through the controllers' selects and the hclk mux, and
+# its sinks are grouped by the mux that they hang on.
+CLOCK_TREES_shift := u_rx_occ.u_select.u_cell u_tx_occ.u_select.u_cell u_hclk_mux.u_cell
+CLOCK_HOLD_PATHS_shift := 10
+CLOCK_SCAN_EN_shift := max min
+CLOCK_SCAN_EN_capture := max
+
+# Every run's log must hold each section of its mode.
+CLOCK_SECTIONS_func := limits
+CLOCK_SECTIONS_capture := limits scan_en.paths
+CLOCK_SECTIONS_shift := grouped.by.tree limits between.trees hold.paths scan_en.paths
 
 CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),clock-$(corner)-$(mode)))
 
@@ -23,12 +41,14 @@ CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),cl
 
 # RUNS
 # $(1) is the run folder, $(2) the corner, $(3) the mode, $(4) the constraints, $(5) the clocks,
-# $(6) the DEF and $(7) a SPEF or nothing. The exit status is kept for the verdict.
+# $(6) the DEF, $(7) a SPEF or nothing and $(8) the synthesized netlist. The exit status is kept for
+# the verdict.
 define clock_run
 	rm -rf $(1)
 	mkdir -p $(1)
 	CLOCK_DEF=$(strip $(6)) CLOCK_SPEF=$(strip $(7)) CLOCK_CORNER=$(2) CLOCK_MODE=$(3) CLOCK_SDC=$(strip $(4)) \
-	CLOCK_CLOCKS="$(strip $(5))" \
+	CLOCK_CLOCKS="$(strip $(5))" CLOCK_TREES="$(CLOCK_TREES_$(3))" CLOCK_HOLD_PATHS=$(or $(CLOCK_HOLD_PATHS_$(3)),0) \
+	CLOCK_SCAN_EN="$(CLOCK_SCAN_EN_$(3))" CLOCK_SYNTH_NETLIST=$(strip $(8)) \
 	CLOCK_REPORTS=$(1) CLOCK_MAX_INSERTION_NS=$(CLOCK_MAX_INSERTION_NS) CLOCK_MAX_SKEW_NS=$(CLOCK_MAX_SKEW_NS) \
 	    openroad -no_init -no_splash -threads 4 -exit $(CLOCK_SCRIPT) > $(1)/clock.log 2>&1; \
 	    echo $$? > $(1)/status
@@ -38,19 +58,25 @@ endef
 $(CLOCK_RUNS): clock-%:
 	$(call clock_run,$(CLOCK_BUILD)/$*,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)), \
 	    $(CLOCK_PROJECT)/constraints/$(word 2,$(subst -, ,$*)).sdc, \
-	    $(CLOCK_CLOCKS_$(word 2,$(subst -, ,$*))),$(CLOCK_DEF),$(CLOCK_SPEF_$(word 1,$(subst -, ,$*))))
+	    $(CLOCK_CLOCKS_$(word 2,$(subst -, ,$*))),$(CLOCK_DEF),$(CLOCK_SPEF_$(word 1,$(subst -, ,$*))), \
+	    $(CLOCK_SYNTH_NETLIST))
 
 # VERDICT
+# $(1) is a run, such as slow-shift.
+define clock_verdict
+	if test "$$(cat $(CLOCK_BUILD)/$(1)/status)" = 0 && grep -qx 'CLOCK PASS' $(CLOCK_BUILD)/$(1)/clock.log \
+	    $(foreach section,$(CLOCK_SECTIONS_$(word 2,$(subst -, ,$(1)))), \
+	        && grep -Eq '^clock: .*$(section)' $(CLOCK_BUILD)/$(1)/clock.log); then \
+	    echo "clock: $(1) PASS"; \
+	else \
+	    echo "clock: $(1) FAIL"; \
+	    failed=1; \
+	fi;
+endef
+
 clock-check: $(CLOCK_RUNS)
 	@failed=0; \
-	for run in $(CLOCK_RUNS:clock-%=%); do \
-	    if test "$$(cat $(CLOCK_BUILD)/$$run/status)" = 0 && grep -qx 'CLOCK PASS' $(CLOCK_BUILD)/$$run/clock.log; then \
-	        echo "clock: $$run PASS"; \
-	    else \
-	        echo "clock: $$run FAIL"; \
-	        failed=1; \
-	    fi; \
-	done; \
+	$(foreach run,$(CLOCK_RUNS:clock-%=%),$(call clock_verdict,$(run))) \
 	exit $$failed
 
 # FAULT CASE
