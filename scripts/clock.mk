@@ -1,6 +1,7 @@
 CLOCK_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CLOCK_SCRIPT := $(CLOCK_PROJECT)/scripts/clock_check.tcl
 CLOCK_CASE := $(CLOCK_PROJECT)/tests/cases/clock_late_branch
+CLOCK_SHIFT_CASE := $(CLOCK_PROJECT)/tests/cases/clock_shift_trees
 CLOCK_BUILD ?= $(CLOCK_PROJECT)/build/clock
 
 # LAYOUT
@@ -91,3 +92,24 @@ clock-check-fault:
 	done < $(CLOCK_CASE)/expected.txt
 	@test $$(grep -c '^clock: .* FAIL' $(CLOCK_BUILD)/late_branch/clock.log) -eq 1
 	@echo "clock check fails on clock_late_branch as expected"
+	$(call clock_shift_fault,shift_trees,constraints.sdc,synthesized.v,expected.txt,2)
+	$(call clock_shift_fault,scan_en_held,constraints_scan_en_held.sdc,synthesized.v,expected_scan_en_held.txt,0)
+	$(call clock_shift_fault,no_netlist,constraints.sdc,missing.v,expected_no_netlist.txt,0)
+	@echo "clock check fails on clock_shift_trees as expected"
+
+# SHIFT FAULT CASES
+# In clock_shift_trees the u_tx_occ tree reaches two of its flops over a long unbuffered wire
+# (7.5 kohm, 0.5 pF) and one flop takes scan_clk straight from its port, so shift must fail that
+# tree and the stray sink while the other trees pass, and still report every section. The same layout must also fail when scan_en
+# is held and so has no path, and when the synthesized netlist is missing. $(1) is the run, $(2) the
+# constraints, $(3) the netlist, $(4) the expected lines and $(5) the number of verdict lines that
+# fail.
+define clock_shift_fault
+	$(call clock_run,$(CLOCK_BUILD)/$(1),slow,shift,$(CLOCK_SHIFT_CASE)/$(2),scan_clk, \
+	    $(CLOCK_SHIFT_CASE)/layout.def,$(CLOCK_SHIFT_CASE)/parasitics.spef,$(CLOCK_SHIFT_CASE)/$(3))
+	@test "$$(cat $(CLOCK_BUILD)/$(1)/status)" != 0
+	@while read -r line; do \
+	    grep -Eq -- "$$line" $(CLOCK_BUILD)/$(1)/clock.log || { echo "clock check missed: $$line"; exit 1; }; \
+	done < $(CLOCK_SHIFT_CASE)/$(4)
+	@test $$(grep -c '^clock: .* FAIL' $(CLOCK_BUILD)/$(1)/clock.log) -eq $(5)
+endef
