@@ -44,7 +44,7 @@ own-checks:
 	$(MAKE) reset-check NETLIST=$(FINAL).v
 	$(MAKE) scan-check NETLIST=$(FINAL).v CHAINS=$(FLOW_RESULTS)/scan_chains.txt
 	$(MAKE) gating-check NETLIST=$(FINAL).v
-	$(MAKE) clock-check CLOCK_DEF=$(FINAL).def
+	$(MAKE) clock-check CLOCK_DEF=$(FINAL).def $(foreach corner,slow typ fast,CLOCK_SPEF_$(corner)=$(HANDOFF)/dunmore_rpt_$(corner).spef)
 	$(MAKE) cell-breakdown
 	$(MAKE) power-activity NETLIST=$(FINAL).v
 	$(MAKE) power-ratio NETLIST=$(FINAL).v SPEF=$(FINAL).spef

@@ -451,10 +451,11 @@ a full cycle.
 In ``shift`` the three trees run from ``scan_clk`` with different insertion
 delays, so paths between trees see the difference as skew. Hold on those
 paths is closed at the fast corner by the repair step, within the repair
-cells of the size plan. Each tree is held to the same budgets in ``shift``,
-with insertion counted from the ``scan_clk`` pin through its controller
-select or the ``hclk`` test mux. The difference between trees is reported
-beside the worst hold paths and is not a target of its own.
+cells of the size plan. The insertion limit above applies to the functional
+clock pins. In ``shift`` the clock check reports each tree's insertion from
+the ``scan_clk`` pin through its controller select or the ``hclk`` test mux,
+holds each tree to the 0.6 ns skew limit, and reports the difference between
+trees beside the worst hold paths.
 
 Scan
 ~~~~

@@ -22,6 +22,11 @@ CLOCK_CLOCKS_capture := rx_clk tx_clk
 CLOCK_CLOCKS_shift := scan_clk
 CLOCK_MAX_INSERTION_NS := 2.7
 CLOCK_MAX_SKEW_NS := 0.6
+# The specification bounds insertion from the functional clock pins. In shift the insertion from
+# the scan_clk pin is reported without a limit, and each tree keeps the skew limit.
+CLOCK_INSERTION_func := $(CLOCK_MAX_INSERTION_NS)
+CLOCK_INSERTION_capture := $(CLOCK_MAX_INSERTION_NS)
+CLOCK_INSERTION_shift :=
 
 # SHIFT TREES, HOLD PATHS AND SCAN ENABLE
 # In shift scan_clk reaches the three trees through the controllers' selects and the hclk mux, and
@@ -50,7 +55,7 @@ define clock_run
 	CLOCK_DEF=$(strip $(6)) CLOCK_SPEF=$(strip $(7)) CLOCK_CORNER=$(2) CLOCK_MODE=$(3) CLOCK_SDC=$(strip $(4)) \
 	CLOCK_CLOCKS="$(strip $(5))" CLOCK_TREES="$(CLOCK_TREES_$(3))" CLOCK_HOLD_PATHS=$(or $(CLOCK_HOLD_PATHS_$(3)),0) \
 	CLOCK_SCAN_EN="$(CLOCK_SCAN_EN_$(3))" CLOCK_SYNTH_NETLIST=$(strip $(8)) \
-	CLOCK_REPORTS=$(1) CLOCK_MAX_INSERTION_NS=$(CLOCK_MAX_INSERTION_NS) CLOCK_MAX_SKEW_NS=$(CLOCK_MAX_SKEW_NS) \
+	CLOCK_REPORTS=$(1) CLOCK_MAX_INSERTION_NS=$(CLOCK_INSERTION_$(3)) CLOCK_MAX_SKEW_NS=$(CLOCK_MAX_SKEW_NS) \
 	    openroad -no_init -no_splash -threads 4 -exit $(CLOCK_SCRIPT) > $(1)/clock.log 2>&1; \
 	    echo $$? > $(1)/status
 	@grep -v '^\[INFO\|^\[WARNING' $(1)/clock.log

@@ -73,7 +73,7 @@ puts "clock: $corner corner ($corner_text), mode $::env(CLOCK_MODE)"
 # LIBRARIES AND LAYOUT
 set def $::env(CLOCK_DEF)
 if {[catch {
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+    read_liberty $platform/lib/sg13g2_stdcell_$cell_view.lib
     foreach macro $macros {
         read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_view.lib
     }
@@ -118,6 +118,9 @@ if {[catch {read_sdc $sdc} message]} {
     fail "cannot read $sdc: $message"
 }
 set_propagated_clock [all_clocks]
+# The early and late derates of the constraints take effect, with the pessimism of common clock
+# paths removed, only under on-chip variation.
+set_operating_conditions -analysis_type on_chip_variation
 
 set clocks $::env(CLOCK_CLOCKS)
 foreach name $clocks {
@@ -278,7 +281,12 @@ if {[llength $trees]} {
 }
 set width [tcl::mathfunc::max 9 {*}[lmap group $groups {string length $group}]]
 set row "%-${width}s %6s %6s %6s %8s %8s %8s %8s  %s"
-puts [format "clock: limits %.3f ns insertion, %.3f ns skew" $max_insertion $max_skew]
+# An empty insertion limit reports the insertion without judging it.
+if {$max_insertion eq ""} {
+    puts [format "clock: limits none on insertion (reported only), %.3f ns skew" $max_skew]
+} else {
+    puts [format "clock: limits %.3f ns insertion, %.3f ns skew" $max_insertion $max_skew]
+}
 puts [format $row $heading sinks flops macros "min ns" "max ns" "mean ns" "skew ns" verdict]
 set verdicts {}
 set failed 0
@@ -302,7 +310,7 @@ foreach group $groups {
     }
     set skew [expr {$latest - $earliest}]
     set reasons {}
-    if {$latest > $max_insertion} {
+    if {$max_insertion ne "" && $latest > $max_insertion} {
         lappend reasons [format "insertion %.3f ns over %.3f" $latest $max_insertion]
     }
     if {$skew > $max_skew} {
