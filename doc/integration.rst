@@ -9,6 +9,43 @@ formats, registers and reset behaviour are defined in *Dunmore-RPT
 interface*. Its outline, pin placement and budgets are derived in
 *Dunmore-RPT specification*.
 
+Outline and pins
+----------------
+
+The die is 2,073.12 x 1,391.04 um (2,883,793 um2), with the core inset by
+10.08 um at the west and east and 11.34 um at the south and north. The outline
+is fixed (specification, section RTL freeze). The abstract (LEF) covers the
+whole die on Metal1 to TopMetal2, so the chip must route around the block, not
+across it, and keep its own cells out of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 14 32
+
+   * - Edge
+     - Ports
+     - Layer
+     - Place and pitch
+   * - West
+     - ``up_word``, ``up_bc``, ``rx_clk``, ``rx_rst_n``
+     - Metal3
+     - centred on the reorder channel, 2.40 um
+   * - East
+     - ``dn_word``, ``dn_bc``, ``tx_clk``, ``tx_rst_n``
+     - Metal3
+     - centred on the band between the replay stack and the local pair, 2.40 um
+   * - North
+     - ``m_axis_*``
+     - Metal2
+     - just west of the local pair, 2.52 um
+   * - South
+     - AHB-Lite, ``hclk``, ``hresetn``, ``scan_*``, ``test_mode``
+     - Metal2
+     - west of the reorder stack, 2.52 um
+
+The LEF gives each pin's exact place. Inside the block each SRAM keeps a
+40 um halo free of cells. The chip needs no keep-out beyond the die.
+
 Clocks
 ------
 
@@ -38,10 +75,43 @@ Clocks
      - shift clock of all chains, capture clock of the ``hclk`` domain
 
 The four clocks are asynchronous to each other, and all paths between them
-is bounded inside the block. The chip needs no clock relation between them.
+are bounded inside the block. The chip needs no clock relation between them.
 The 200 ppm tolerance lets the reorder buffer and pause absorb the rate
 difference between two chips' PLLs. Each clock pin gets its own insertion
 delay inside the block, which the Liberty views carry.
+
+Each link clock enters a clock controller beside its pin, which passes the
+functional clock in functional operation, ``scan_clk`` in shift and two
+functional pulses in capture. ``hclk`` passes a test mux that selects
+``scan_clk`` whenever ``test_mode`` is 1. Behind them sit the four root clock
+gates. The chip tree should balance to the insertion delays below (run R6,
+``make clock-check``, ``func`` mode, from each clock pin to the registers and
+SRAM clock pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Slow, min / mean / max (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``rx_clk``
+     - 1.813 / 1.877 / 1.920
+     - 1.146 / 1.196 / 1.225
+     - 0.774 / 0.817 / 0.845
+   * - ``tx_clk``
+     - 2.250 / 2.324 / 2.453
+     - 1.430 / 1.492 / 1.540
+     - 0.979 / 1.031 / 1.064
+   * - ``hclk``
+     - 1.374 / 1.395 / 1.414
+     - 0.862 / 0.881 / 0.897
+     - 0.580 / 0.594 / 0.609
+
+In ``capture`` the link clocks reach the same registers through the same
+trees and give the same figures. In ``shift`` all three trees hang on
+``scan_clk``, and reach their registers 2.68 to 2.88 ns after the ``scan_clk``
+pin at the slow corner and 1.15 to 1.25 ns at the fast one.
 
 Resets
 ------
@@ -56,6 +126,15 @@ The upstream PHY should hold ``rx_rst_n`` asserted while it has no lock, and
 the clock source should hold ``tx_rst_n`` asserted until the PLL is locked, to
 avoid running the link logic on an unstable clock. The link recovers by
 itself through the sync procedure after either reset.
+
+What a reset of one domain alone does is given in *Dunmore-RPT interface*,
+section Resets. In short, ``rx_rst_n`` empties the receiver and the reorder
+buffer and starts sync toward the upstream hop; ``tx_rst_n`` clears the
+transmitter, replay unit, extractor and local buffer, drops
+``m_axis_tvalid`` and starts sync toward the downstream hop; ``hresetn``
+returns the registers to their reset values while the link domains keep the
+configuration they last loaded. Packets already acknowledged upstream but not
+yet sent are lost in a transmit reset, and counted.
 
 At power-up we recommend this order:
 
@@ -88,6 +167,26 @@ Both must be 0 in functional operation.
 - ``rx_clk`` and ``tx_clk`` must keep running at 120 MHz through capture.
   ``scan_en`` must change only while ``scan_clk`` is low, and stay low until
   both link domains have had their pulses.
+- In shift ``scan_en`` and ``scan_in`` are driven against ``scan_clk`` with
+  0 to 5 ns outside the block, and ``scan_out`` is strobed with 5 ns outside
+  (specification, sections Port timing and Test pins).
+
+The capture sequence is:
+
+#. Shift the pattern in with ``test_mode`` and ``scan_en`` at 1.
+#. With ``scan_clk`` low, drive ``scan_en`` to 0. Each clock controller
+   samples it through a two-flop synchronizer on its link clock, and sends
+   its first pulse no sooner than three link periods (25 ns) later. The fall
+   reaches every flop within one link period (8.333 ns), which the capture
+   constraints time.
+#. Each link domain receives exactly two pulses at 8.333 ns (launch and
+   capture). Give the ``hclk`` domain its capture edge on ``scan_clk`` in
+   the same window.
+#. Wait until both controllers have sent their pulses, at least five link
+   periods after the fall, then raise ``scan_en`` while ``scan_clk`` is low
+   and shift the result out.
+
+*Clock-controller result* gives the simulated pulses, widths and waits.
 - While ``test_mode`` is 1 the reset ports bypass their synchronizers, so the
   tester controls the resets directly.
 - The SRAM enables are forced off while ``scan_en`` is high, and the macros'
@@ -125,8 +224,8 @@ checked before it is moved there.
      - Routed Verilog netlist with the scan chains stitched
    * - SPEF
      - ``dunmore_rpt_CORNER.spef``
-     - Parasitics for each corner, all three from the same RC (see Timing
-       views)
+     - Parasitics for each corner as the sign-off command extracts them: max RC
+       at slow, nominal at typ, min RC at fast
    * - SDC
      - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
      - One file for each mode
@@ -135,11 +234,12 @@ checked before it is moved there.
      - Each chain's ports, clock domain, length and flop order (see Scan chain
        list)
    * - Clock controller
-     -
-     - Result of the clock-controller simulation
+     - *Clock-controller result*
+     - Pulses, widths and waits of the clock-controller simulation
    * - Idle power
-     -
-     - Idle and full-load standard-cell power, and their ratio
+     - *Idle-power result*
+     - Idle and full-load standard-cell power, and their ratio, on the final
+       netlist and its parasitics
 
 Timing views
 ~~~~~~~~~~~~
@@ -191,15 +291,11 @@ the final layout. Counting each bus once, it held 71 distinct arcs against
 ``tx_clk``, which neither mode has. The chip therefore loads the view of the
 mode that it times.
 
-The platform's extraction rules hold a single model, so the three SPEF files
-carry the same RC, and the slow and fast views differ only in their cells.
-The max RC at slow and the min RC at fast that the block was signed off with
-are not in the hand-off, so chip timing with these views or SPEF files is
-optimistic by the spread of wire RC, for setup at slow and for hold at fast.
-The kit also holds separate min, nominal and max rules, but on this layout
-their nominal set gives 2.5 times the total wire capacitance of the
-platform's rules (1,009 pF against 396 pF), with which the layout was
-repaired and timed, so they are not used.
+The SPEF files are those that the sign-off command extracts from the final
+layout for its three corners (maximum RC at slow, nominal at typ, minimum RC
+at fast), and each view is written with its corner's file. The platform's own
+extraction rules hold a single model, so the flow's own SPEF is nominal at
+every corner and is not handed off.
 
 The SDC files are the block's own sign-off constraints. They source the
 procedures of the sign-off command for the port budgets (``at_mean_arrival``),
@@ -251,12 +347,15 @@ that cover the whole block. The SRAM array supply (``VDDARRAY!``) is tied to
 VDD inside. The block uses Metal1 to Metal5 for signals and Metal5, TopMetal1
 and TopMetal2 for its grid, so chip routes should go around it.
 
-Static IR drop inside the block is at most 2% per rail. It is measured with
-the ideal supply applied 1 um inside both ends of every TopMetal2 strap, where
-a chip grid that routes around the block reaches it, so the chip must join
-each strap at both the west and the east edge. Drops at successive levels add, so
-the chip grid's drop up to those pins must fit in the chip's budget less
-the block's 2%.
+Static IR drop inside the block is 0.478% (5.7 mV) per rail at the workload's
+power (sign-off run S6). It is measured with the ideal supply applied 1 um inside both ends of
+every TopMetal2 strap (36 feed points a rail, ``make feed-points``), where a
+chip grid that routes around the block reaches it, so the chip must join each
+strap at both the west and the east edge. Drops at successive levels add.
+Of the 2% budget per rail we keep 1% for the block, about twice its measured
+drop, so the chip grid's own drop up to those strap ends must stay within the
+other 1%. The figure is static: current density in the grid and dynamic drop
+are not checked inside the block.
 
 What the chip must provide
 --------------------------
@@ -294,3 +393,21 @@ link clock cycles. They set three limits:
   its ack can arrive. The reset value is 1,024 cycles.
 
 Until a run measures the pause loop these limits are planning figures.
+
+Known weaknesses
+----------------
+
+- Hold at the fast corner has 45 ps of margin in ``shift`` (``scan_in[4]``
+  into chain 4) and 55 ps in ``func`` and ``capture`` (flops into SRAM data
+  and address pins). Chip timing with the fast views must keep the block's
+  hold uncertainty of 50 ps.
+- ``tx_clk`` has 0.25 ns of insertion margin against the specification's
+  2.7 ns at the slow corner. Its farthest flops, the replay table, sit in the
+  north-west, 2.4 mm from the pin.
+- ``scan_en`` reaches its 6,688 loads through a buffer chain 22 cells deep,
+  5.6 ns at the slow corner. It meets its bounds with 2.4 ns to spare in
+  capture, but the tester must keep the specification's timing.
+- IR drop is static with ideal supplies at the strap ends. Current density
+  and dynamic drop are not checked.
+- The eight SRAMs are not tested by the scan chains (see Test pins and
+  modes).

@@ -105,9 +105,71 @@ specification's uncertainty, scan flops and clock gates in, ideal clocks.
      - 756,440 cells (55%)
      - 43,034
 
-Rows R1 to R3 are sign-off figures on the routed layout, with propagated
+   * - R4
+     - 64441de
+     - GDS, timing run T2
+     - +0.687 (T2)
+     - 0.00
+     - +0.0145 (T2)
+     - 0
+     -
+     - 755,514 cells
+     - 42,802
+   * - P4
+     - 64441de, ``GPL_KEEP_OVERFLOW = 0``
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     - 43,890
+   * - P5
+     - 431eaef, ``DOMAIN_REGIONS``
+     - global route (overflow)
+     - -0.636 (after the tree)
+     -
+     -
+     - 331,000 tracks
+     -
+     -
+     -
+   * - R5
+     - 34b15c7
+     - timing ECO on R4, timing run T3
+     - +0.687 (T3)
+     - 0.00
+     - +0.054 (T3)
+     - 0
+     -
+     - 755,554 cells
+     - 42,806
+   * - P6
+     - 34b15c7, local pair moved west
+     - GDS and ECO
+     - +0.381 (before its ECO)
+     -
+     -
+     -
+     -
+     -
+     - 43,536
+   * - R6
+     - 6e28a3c
+     - GDS with ECO, timing run T4, sign-off run S6
+     - +0.606 (S6)
+     - 0.00
+     - +0.045 (S6)
+     - 0
+     - 0
+     - 761,016 cells (55.5%)
+     - 43,585
+
+Rows R1 to R6 are sign-off figures (S and T runs) on the routed layout, with propagated
 clocks and extracted parasitics, over every mode and both corners.
 
 Records: ``trial_synthesis.rst`` (S96, S64), ``placement.rst`` (P1, P2),
 ``route_r1.rst`` (R1, S1), ``route_r3.rst`` (R2, S2, C1, C2, R3, S3),
+``closure_r5.rst`` (T1 to T4, R4 to R6, P4 to P6), ``release.rst`` (S6),
 ``mutants.rst``.
