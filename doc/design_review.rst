@@ -72,8 +72,9 @@ that covers the case. Results are kept in ``runs/``.
      - minor
      - The descriptor macro sits on the reorder stack, and the farthest sink
        of each tree is recorded in the floorplan.
-     - ``make clock-check`` on run R3: the farthest tx_clk sink is a replay
-       table flop 2.41 mm from the pin, at 2.47 ns, within 2.7 ns
+     - ``make clock-check`` on run R6 (sign-off run S6): the farthest tx_clk
+       sink is a replay table flop 2.40 mm from the pin; tx_clk insertion
+       2.453 ns, within 2.7 ns
    * - E1, B2
      - A lost head packet and 14 stored followers put the reorder buffer over
        high water. The paused sender holds back its timed-out resend, no new
@@ -124,8 +125,9 @@ that covers the case. Results are kept in ``runs/``.
      - serious
      - Enable registers and the other always-on flops are balanced with the
        gated leaves. The register-to-gate path then keeps about 5.5 ns.
-     - ``make clock-check`` on run R3 (tx_clk enable registers at 2.46 ns,
-       skew 0.25 ns), sign-off run S5 (shift hold +0.063 ns)
+     - ``make clock-check`` on run R6 (tx_clk skew 0.203 ns; in shift the
+       trees within 0.18 ns of each other, worst hold +0.045 ns), sign-off run
+       S6 (shift hold +0.045 ns)
    * - B4
      - Sign-off lets synthesis reach 1.5 times the locked cells value
        (62,000), so it would pass a block far above the 31,000 cells of the

@@ -1,0 +1,131 @@
+Release 1.0: sign-off runs S6 and S7
+====================================
+
+Release 1.0 is commit 27fe8e0 (RTL of commit 9a182bb). Sign-off run S6 is
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of that commit, with
+the locked limits beside it: synthesis, the flow to GDS with its timing ECO
+(run R6), the hand-off views, the sign-off command at eight threads, then the
+project's own scripts. It took 36.5 minutes on this machine. The figures that
+it recorded are ``runs/signoff.csv``.
+
+Closing lines of the sign-off command in S6:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    7 of 7 items passed, 19 s
+   PASS  bench        17 of 17 items passed, 45 s
+   PASS  placement    3 of 3 items passed, 82 s
+   PASS  equiv        6 of 6 items passed, 94 s
+   PASS  crossings    19 of 19 items passed, 106 s
+   PASS  antenna      1 of 1 items passed, 107 s
+   PASS  grid         7 of 7 items passed, 122 s
+   PASS  parasitics   3 of 3 items passed, 152 s
+   PASS  electrical   28 of 28 items passed, 154 s
+   PASS  corners      15 of 15 items passed, 154 s
+   PASS  slack        57 of 57 items passed, 156 s
+   PASS  coverage     3 of 3 items passed, 158 s
+   PASS  constrained  26 of 26 items passed, 268 s
+   PASS  clocks       27 of 27 items passed, 268 s
+   PASS  exceptions   3 of 3 items passed, 270 s
+   PASS  sdc          34 of 34 items passed, 300 s
+   PASS  gatesim      24 of 24 items passed, 367 s
+   PASS  power        5 of 5 items passed, 416 s
+   PASS  macros       19 of 19 items passed, 448 s
+   PASS  routing      6 of 6 items passed, 459 s
+   PASS  ir           2 of 2 items passed, 517 s
+   PASS  rtl          7 of 7 items passed, 578 s
+   PASS  mutants      2 of 2 items passed, 600 s
+   PASS  lvs          13 of 13 items passed, 634 s
+   PASS  drc          3 of 3 items passed, 1518 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dunmore_rpt: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own scripts in S6, on the final netlist and layout, with the
+hand-off SPEF of each corner where they time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - Clock controller (``make occ-check``, ``make occ-result``)
+     - PASS, 14 captures, every pulse 4.167 ns high, shortest wait from
+       ``scan_en``'s fall 25.009 ns against 22.299 ns
+   * - Four-state reset, RTL and final netlist
+     - PASS, 9 outputs known after reset
+   * - Scan shift, final netlist
+     - PASS, 8 chains, 6,687 flops (718, 718, 719, 1,018, 1,019, 1,019,
+       1,019, 457)
+   * - Gating
+     - PASS, 94.0% of flops behind clock gates
+   * - Clock, func and capture, slow corner
+     - PASS, rx_clk 1.920 / 0.106, tx_clk 2.453 / 0.203, hclk 1.414 / 0.040 ns
+       (insertion / skew)
+   * - Clock, shift, slow and fast corners
+     - PASS, each tree within 0.203 ns of skew; worst hold +0.045 ns (fast,
+       ``scan_in[4]``); ``scan_en`` bound in capture +2.372 ns (slow)
+   * - Cell breakdown
+     - PASS, 43,585 cells with the SRAMs, every cell in a class
+   * - Idle power, typical corner, final netlist with its SPEF
+     - PASS, idle 3.999 mW against 54.578 mW of standard-cell power, 7.33%
+
+The clock and idle-power result documents were written by this run.
+
+Release run S7
+--------------
+
+Sign-off run S7 is ``signoff run signoff/dunmore_rpt.toml --release -j 8``
+in the same clone after S6, on the same build and with S6's
+``runs/signoff.csv``. It took 11 minutes, and the record check compared its
+figures with S6's. Its closing lines:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    7 of 7 items passed, 16 s
+   PASS  bench        17 of 17 items passed, 39 s
+   PASS  antenna      1 of 1 items passed, 62 s
+   PASS  placement    3 of 3 items passed, 85 s
+   PASS  crossings    19 of 19 items passed, 92 s
+   PASS  grid         7 of 7 items passed, 96 s
+   PASS  equiv        6 of 6 items passed, 110 s
+   PASS  parasitics   3 of 3 items passed, 141 s
+   PASS  electrical   28 of 28 items passed, 142 s
+   PASS  corners      15 of 15 items passed, 157 s
+   PASS  slack        57 of 57 items passed, 158 s
+   PASS  coverage     3 of 3 items passed, 186 s
+   PASS  constrained  26 of 26 items passed, 316 s
+   PASS  clocks       27 of 27 items passed, 316 s
+   PASS  exceptions   3 of 3 items passed, 332 s
+   PASS  sdc          34 of 34 items passed, 338 s
+   PASS  gatesim      24 of 24 items passed, 340 s
+   PASS  power        5 of 5 items passed, 383 s
+   PASS  macros       19 of 19 items passed, 388 s
+   PASS  routing      6 of 6 items passed, 426 s
+   PASS  ir           2 of 2 items passed, 475 s
+   PASS  lvs          13 of 13 items passed, 602 s
+   PASS  rtl          7 of 7 items passed, 620 s
+   PASS  mutants      2 of 2 items passed, 633 s
+   PASS  drc          3 of 3 items passed, 649 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dunmore_rpt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+S7 notes that the kit's extra DRC rules were not run, as for every release of
+over 10,000 cells; S6 ran them (DRC 1,518 s against 649 s in S7). No fault is
+listed in the configuration, so the faults check had nothing to plant.
+
