@@ -136,7 +136,7 @@ returns the registers to their reset values while the link domains keep the
 configuration they last loaded. Packets already acknowledged upstream but not
 yet sent are lost in a transmit reset, and counted.
 
-At power-up we recommend this order:
+The recommended order at power-up is:
 
 #. Start ``hclk``, then release ``hresetn``.
 #. Write HOP, WINDOW, TIMEOUT, HOLDOFF, PAUSE_WORDS and PAUSE_PACKETS.
@@ -281,7 +281,7 @@ The typ views (1.20 V, 25 C) are for estimates only. ``test_mode`` is held at
 times it as an input rather than holding it, and the view check requires them
 then.
 
-We write one view for each test mode rather than one view for both, because
+There is one view for each test mode rather than one view for both, because
 a Liberty view holds a single set of arcs with no modes, and the two modes
 hold ``scan_en`` at different values and so select different clocks at the
 clock controllers. A single test view with ``scan_en`` left free was tried on
@@ -352,7 +352,7 @@ power (sign-off run S6). It is measured with the ideal supply applied 1 um insid
 every TopMetal2 strap (36 feed points a rail, ``make feed-points``), where a
 chip grid that routes around the block reaches it, so the chip must join each
 strap at both the west and the east edge. Drops at successive levels add.
-Of the 2% budget per rail we keep 1% for the block, about twice its measured
+Of the 2% budget per rail the block keeps 1%, about twice its measured
 drop, so the chip grid's own drop up to those strap ends must stay within the
 other 1%. The figure is static: current density in the grid and dynamic drop
 are not checked inside the block.
@@ -377,7 +377,7 @@ link clock cycles. They set three limits:
 - Pause loop. With the reset values of PAUSE_WORDS and PAUSE_PACKETS the
   loop from ``up_word`` through the block, the backchannel and the upstream
   sender back to ``up_word`` must stay within 69 ``rx_clk`` cycles. The
-  block's part is planned at 5 cycles, and we assume that an upstream
+  block's part is planned at 5 cycles, on the assumption that an upstream
   Dunmore-RPT reacts to pause within 9 cycles, as fast as its resend bound.
   The two one-way delays of the upstream hop must then add up to at most
   55 cycles (about 460 ns). For a longer loop,

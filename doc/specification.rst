@@ -10,7 +10,7 @@ acknowledges it. The SerDes PHYs and the PLL are outside the block.
 
 The block is built flat in IHP SG13G2 at 120 MHz per link clock, with about
 31,000 cells and eight SRAM macros as placed. It closes in three modes
-(``func``, ``shift``, ``capture``) on one layout. We keep one level because
+(``func``, ``shift``, ``capture``) on one layout. It keeps one level because
 the critical word path runs from the reorder macros through three units into
 the replay macros. A partition edge would cut that path and force budgets
 that buy nothing, and at this size a layout takes minutes.
@@ -689,7 +689,7 @@ The macro area comes from the kit's LEF views:
      - 8
      - 799,028.4
 
-We use 799,029 um2, rounded up. The plan's estimate of 600,000 um2 of cells
+The plan uses 799,029 um2, rounded up. The plan's estimate of 600,000 um2 of cells
 gave a core of about 2,639,700 um2, or 1,990 x 1,327 um. Up to the RTL
 freeze the outline was computed from the synthesized netlist. The cells' area
 was taken with each flop at its scan twin's area (14.5 um2 more), since the

@@ -73,8 +73,8 @@ Result
 ~~~~~~
 
 On R6 every timing check of sign-off passes with ``scan_en`` free (run T4,
-below). Its worst paths, timed by us on R6 with sign-off's extraction of each
-corner:
+below). Its worst paths, timed in OpenROAD on R6 with sign-off's extraction
+of each corner:
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +118,9 @@ Cause
 ~~~~~
 
 Every repair of the flow ran on estimated wires, the last one at global route.
-We timed R3's worst path (``u_extract.write_data[48]`` to
-``u_extract.u_local1.u_mem/A_DIN[16]``, fast corner, ``func``) on three sets
-of parasitics:
+R3's worst path (``u_extract.write_data[48]`` to
+``u_extract.u_local1.u_mem/A_DIN[16]``, fast corner, ``func``) was timed on
+three sets of parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +345,7 @@ within the builder's 0.15 ns. R6 builds the trees from drive 4 and up
 
 These three rows come from the clock check as it stood then, with the kit's
 copy of the cell Liberty and its own extraction scaled by 11%. That copy
-differs from the platform's Liberty that the flow and sign-off use, which we
+differs from the platform's Liberty that the flow and sign-off use, which was
 found while adding the shift report (below); the check now reads the
 platform's views and sign-off's SPEF. On R6 it gives rx_clk 1.920 / 0.106,
 tx_clk 2.453 / 0.203 and hclk 1.414 / 0.040 ns at the slow corner. Measured
@@ -433,7 +433,7 @@ sign-off's worst ``shift`` hold on R6. The table's ``hold`` columns count the
 hold buffers on the path and their delay, ``added`` the other cells that are
 not in the synthesized netlist.
 
-While writing this report we found that the clock check read the kit's copy
+While this report was written, it was found that the clock check read the kit's copy
 of the cell Liberty and timed without on-chip variation, which put its shift
 hold slacks 0.16 ns under sign-off's. It now reads the platform's views, as
 the flow and sign-off do, and agrees with sign-off.
@@ -565,6 +565,6 @@ PASS, with every own script passing (``runs/release.rst``). Against S5 on R3:
      - 7.33%
 
 The shift figures moved with both the new constraints and the new layout;
-we did not run the constraints on R3's layout apart, so the two causes are
+the constraints were not run on R3's layout apart, so the two causes are
 not separated. The worst shift hold path on R6 is ``scan_in[4]`` into the
 first flop of chain 4 (see Shift-mode clocking).

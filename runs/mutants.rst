@@ -6,7 +6,7 @@ caught) and 20 more in control logic (14 must be caught). The first run on
 the complete bench, at commit afc0290, caught 24 of 30 and passed the
 control draw.
 
-We read each survivor and added checks for the behaviour it guards, all taken
+Each survivor was read and checks were added for the behaviour it guards, all taken
 from the interface specification:
 
 - an exact TX_BC_RANGE count for naks outside ``[base, next)``, one of them
@@ -58,7 +58,7 @@ table above are still in the draw, and the reasons given for them stand.
 Control-logic survivors
 -----------------------
 
-The control draw passed at 16 of 20, and we looked for a test for each of
+The control draw passed at 16 of 20, and a test was sought for each of
 its four survivors. A bench and mutant run at commit a81f8bb repeated them:
 
 - the storage-order list entry whose slot bit 8 follows every push (bit 29

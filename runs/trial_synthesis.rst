@@ -5,7 +5,7 @@ The plan sized the block at about 31,000 cells as placed with ``WINDOW`` at
 96, and asked for ``WINDOW`` to be set within 64 to 128 after the first
 synthesis, to come nearest that count.
 
-We synthesized the complete RTL at the slow corner with the project's
+The complete RTL was synthesized at the slow corner with the project's
 synthesis script, once with the top parameter ``WINDOW`` set to 96 (run S96,
 RTL of commit cf6d383) and once at 64 (run S64, commit dfa40a3, where 64 is
 the default). Area includes the eight macros (799,029 um2).
@@ -36,8 +36,8 @@ The registers that scale with ``WINDOW`` are the replay table (a 17-bit
 start stamp and a 6-bit length per packet), the receive storage-order list
 and the receive scoreboard. Each step of 32 in ``WINDOW`` costs about
 5,000 cells. At 64 the synthesized count is already 4,500 above the plan,
-and placement adds tie cells and buffers (run P1: 43,542 instances), so we
-set ``WINDOW`` = 64, the lowest legal value and the nearest to 31,000.
+and placement adds tie cells and buffers (run P1: 43,542 instances), so
+``WINDOW`` is set to 64, the lowest legal value and the nearest to 31,000.
 
 At 96 the receive scoreboard is 128 bits wide, and the count of the stored
 run ahead of ``expected`` (used when a sync word arrives) misses the clock by

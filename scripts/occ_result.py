@@ -140,8 +140,8 @@ def document(limits, records, verdict, errors, log, commit, command):
     out += [
         "Each link clock has its own clock controller (``rpt_occ``). In capture the tester drops "
         "``scan_en``, the controller takes it through a two-flop synchronizer on the link clock, and "
-        "then passes exactly two pulses of the link clock (launch and capture) to its domain. We "
-        "simulate one controller with behavioral models of the kit's clock gate and mux, at the "
+        "then passes exactly two pulses of the link clock (launch and capture) to its domain. The "
+        "simulation runs one controller with behavioral models of the kit's clock gate and mux, at the "
         f"functional period of {period} ns and a ``scan_clk`` period of 40 ns. Between captures "
         "the controller shifts four ``scan_clk`` cycles, and the last capture returns to functional "
         "operation. The ``scan_en`` fall lands at a different phase of the link clock in each "
