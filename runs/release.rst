@@ -129,3 +129,32 @@ S7 notes that the kit's extra DRC rules were not run, as for every release of
 over 10,000 cells; S6 ran them (DRC 1,518 s against 649 s in S7). No fault is
 listed in the configuration, so the faults check had nothing to plant.
 
+
+Reproduction run S8
+-------------------
+
+Sign-off run S8 is ``make signoff`` in a clean clone of commit 8dd6532 on a
+new machine, with an empty build folder and the locked limits beside it. The
+commits from 27fe8e0 to 8dd6532 change only records and document wording, so
+S8 rebuilds release 1.0 from the committed files: synthesis, the flow to GDS
+with its timing ECO, the hand-off views, the sign-off command at eight
+threads, then the project's own scripts. It took 60 minutes (the DRC check
+alone 2,457 s, against 1,518 s in S6). Its record check compared every figure
+with S6's ``runs/signoff.csv`` and passed. Its closing lines:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2457 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_forward_gbps=7.6803 bench_ack_turnaround_cycles=5 bench_resend_start_cycles=8 synth_cells=33878 die_area_um2=2.8838e+06 core_area_um2=2.8092e+06 cell_area_um2=7.6102e+05 wire_length_um=2.683e+06 power_mw=68.346 period_ns=8.333 setup_slack_ns=0.60602 hold_slack_ns=0.045073 timed_endpoints=66157 exceptions=39 excepted_endpoints=42986 max_delays_ns=8.333
+   SIGNOFF PASS dunmore_rpt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own script passed, with the figures of S6: clock check PASS in all nine
+corner and mode runs, cell breakdown PASS, scan shift, reset and gating PASS,
+clock controller 14 captures with a shortest wait of 25.009 ns, and idle power
+3.999 of 54.578 mW (7.33%). The two result documents that S8 wrote differed
+from the committed ones only in the commit that they name, so they were not
+committed again.

@@ -157,7 +157,7 @@ specification's uncertainty, scan flops and clock gates in, ideal clocks.
      - 43,536
    * - R6
      - 6e28a3c
-     - GDS with ECO, timing run T4, sign-off run S6
+     - GDS with ECO, timing run T4, sign-off runs S6 and S8
      - +0.606 (S6)
      - 0.00
      - +0.045 (S6)
@@ -171,5 +171,5 @@ clocks and extracted parasitics, over every mode and both corners.
 
 Records: ``trial_synthesis.rst`` (S96, S64), ``placement.rst`` (P1, P2),
 ``route_r1.rst`` (R1, S1), ``route_r3.rst`` (R2, S2, C1, C2, R3, S3),
-``closure_r5.rst`` (T1 to T4, R4 to R6, P4 to P6), ``release.rst`` (S6),
+``closure_r5.rst`` (T1 to T4, R4 to R6, P4 to P6), ``release.rst`` (S6, S7, S8),
 ``mutants.rst``.
