@@ -187,6 +187,7 @@ The capture sequence is:
    and shift the result out.
 
 *Clock-controller result* gives the simulated pulses, widths and waits.
+
 - While ``test_mode`` is 1 the reset ports bypass their synchronizers, so the
   tester controls the resets directly.
 - The SRAM enables are forced off while ``scan_en`` is high, and the macros'

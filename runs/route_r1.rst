@@ -1,5 +1,5 @@
 First routed layout (run R1) and first sign-off run (S1)
-=======================================================
+========================================================
 
 Run R1 took the RTL of commit 0066162 through the flow that commit 6b8ac8b
 holds: clock trees from the project's own placement of the clock

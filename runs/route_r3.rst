@@ -1,5 +1,5 @@
 Sign-off runs S2 and S3: clock trees, port buffers and supply feed points
-========================================================================
+=========================================================================
 
 Run R2 took commit f09b4c4 (RTL of commit 9a182bb, constraints and
 sign-off configuration after S1) from a clean clone to GDS with ``make gds
