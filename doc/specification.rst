@@ -397,9 +397,30 @@ interface. Idle standard-cell power must stay at or below 15% of full load.
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Insertion delay is at most 2.7 ns from each functional clock pin to every flop
-and macro clock pin, through controller and gate. At the slow corner a mux or
-gate level costs about 0.3 ns and a buffer level 0.15 to 0.25 ns.
+Insertion delay is at most 2.7 ns from every clock pin to every flop and
+macro clock pin that it reaches, through controller, test mux and gate. It
+holds at every corner, in each mode for every pin that clocks flops or macros
+there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Mode
+     - Clock pins
+     - Path of ``scan_clk``
+   * - ``func``
+     - ``rx_clk``, ``tx_clk``, ``hclk``
+     -
+   * - ``capture``
+     - ``rx_clk``, ``tx_clk``, ``scan_clk``
+     - ``hclk`` test mux to the ``hclk`` domain
+   * - ``shift``
+     - ``scan_clk``
+     - Both controller selects and the ``hclk`` test mux, to every tree
+
+At the slow corner a mux or gate level costs about 0.3 ns and a buffer level
+0.15 to 0.25 ns.
 
 .. list-table::
    :header-rows: 1
@@ -434,11 +455,13 @@ reorder channel) and about 1.55 mm from the ``rx_clk`` pin (the east end of
 the reorder stack). If the first tree misses this budget, the floorplan moves
 before any clock setting does.
 
-Skew is at most 0.6 ns per domain, flops and macros together, in ``func`` and
-for the link clocks in ``capture``. SRAM clock pins may be scheduled up to
-0.3 ns early inside that target, which helps both the read path and the
-macros' input hold of 0.85 to 1.03 ns. The flops then share the other
-0.3 ns, about one buffer level.
+Skew is at most 0.6 ns per domain, flops and macros together, in every mode.
+In ``func`` and ``capture`` the sinks of one clock pin form a domain. In
+``shift`` all ``scan_clk`` sinks form one domain, the three trees together,
+because the paths between trees are timed on that one clock. SRAM clock pins
+may be scheduled up to 0.3 ns early inside that target, which helps both the
+read path and the macros' input hold of 0.85 to 1.03 ns. The flops then share
+the other 0.3 ns, about one buffer level.
 
 Gate-enable registers and the other always-on flops are balanced with the
 gated leaves. Clocked at the root instead, they would arrive about 1.9 ns
@@ -451,11 +474,10 @@ a full cycle.
 In ``shift`` the three trees run from ``scan_clk`` with different insertion
 delays, so paths between trees see the difference as skew. Hold on those
 paths is closed at the fast corner by the repair step, within the repair
-cells of the size plan. The insertion limit above applies to the functional
-clock pins. In ``shift`` the clock check reports each tree's insertion from
-the ``scan_clk`` pin through its controller select or the ``hclk`` test mux,
-holds each tree to the 0.6 ns skew limit, and reports the difference between
-trees beside the worst hold paths.
+cells of the size plan. In ``shift`` the clock check holds every tree and
+all ``scan_clk`` sinks together to the insertion and skew limits above,
+counted from the ``scan_clk`` pin. It also reports each tree and the
+difference between trees beside the worst hold paths.
 
 Scan
 ~~~~
