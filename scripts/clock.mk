@@ -18,19 +18,15 @@ CLOCK_SYNTH_NETLIST ?= $(CLOCK_PROJECT)/build/flow/synth/dunmore_rpt.v
 CLOCK_CORNERS ?= slow typ fast
 CLOCK_MODES := func capture shift
 CLOCK_CLOCKS_func := rx_clk tx_clk hclk
-CLOCK_CLOCKS_capture := rx_clk tx_clk
+CLOCK_CLOCKS_capture := rx_clk tx_clk scan_clk
 CLOCK_CLOCKS_shift := scan_clk
+# The limits bind at the slow corner, where insertion is largest, and are kept at typ and fast too.
 CLOCK_MAX_INSERTION_NS := 2.7
 CLOCK_MAX_SKEW_NS := 0.6
-# The specification bounds insertion from the functional clock pins. In shift the insertion from
-# the scan_clk pin is reported without a limit, and each tree keeps the skew limit.
-CLOCK_INSERTION_func := $(CLOCK_MAX_INSERTION_NS)
-CLOCK_INSERTION_capture := $(CLOCK_MAX_INSERTION_NS)
-CLOCK_INSERTION_shift :=
 
 # SHIFT TREES, HOLD PATHS AND SCAN ENABLE
 # In shift scan_clk reaches the three trees through the controllers' selects and the hclk mux, and
-# its sinks are grouped by the mux that they hang on.
+# its sinks are grouped by the mux that they hang on. All of them together form one skew domain.
 CLOCK_TREES_shift := u_rx_occ.u_select.u_cell u_tx_occ.u_select.u_cell u_hclk_mux.u_cell
 CLOCK_HOLD_PATHS_shift := 10
 CLOCK_SCAN_EN_shift := max min
@@ -55,7 +51,7 @@ define clock_run
 	CLOCK_DEF=$(strip $(6)) CLOCK_SPEF=$(strip $(7)) CLOCK_CORNER=$(2) CLOCK_MODE=$(3) CLOCK_SDC=$(strip $(4)) \
 	CLOCK_CLOCKS="$(strip $(5))" CLOCK_TREES="$(CLOCK_TREES_$(3))" CLOCK_HOLD_PATHS=$(or $(CLOCK_HOLD_PATHS_$(3)),0) \
 	CLOCK_SCAN_EN="$(CLOCK_SCAN_EN_$(3))" CLOCK_SYNTH_NETLIST=$(strip $(8)) \
-	CLOCK_REPORTS=$(1) CLOCK_MAX_INSERTION_NS=$(CLOCK_INSERTION_$(3)) CLOCK_MAX_SKEW_NS=$(CLOCK_MAX_SKEW_NS) \
+	CLOCK_REPORTS=$(1) CLOCK_MAX_INSERTION_NS=$(CLOCK_MAX_INSERTION_NS) CLOCK_MAX_SKEW_NS=$(CLOCK_MAX_SKEW_NS) \
 	    openroad -no_init -no_splash -threads 4 -exit $(CLOCK_SCRIPT) > $(1)/clock.log 2>&1; \
 	    echo $$? > $(1)/status
 	@grep -v '^\[INFO\|^\[WARNING' $(1)/clock.log
@@ -68,11 +64,13 @@ $(CLOCK_RUNS): clock-%:
 	    $(CLOCK_SYNTH_NETLIST))
 
 # VERDICT
-# $(1) is a run, such as slow-shift.
+# $(1) is a run, such as slow-shift. Each clock pin of the mode must have passed on a line of its own.
 define clock_verdict
 	if test "$$(cat $(CLOCK_BUILD)/$(1)/status)" = 0 && grep -qx 'CLOCK PASS' $(CLOCK_BUILD)/$(1)/clock.log \
 	    $(foreach section,$(CLOCK_SECTIONS_$(word 2,$(subst -, ,$(1)))), \
-	        && grep -Eq '^clock: .*$(section)' $(CLOCK_BUILD)/$(1)/clock.log); then \
+	        && grep -Eq '^clock: .*$(section)' $(CLOCK_BUILD)/$(1)/clock.log) \
+	    $(foreach clock,$(CLOCK_CLOCKS_$(word 2,$(subst -, ,$(1)))), \
+	        && grep -qx 'clock: $(clock) PASS' $(CLOCK_BUILD)/$(1)/clock.log); then \
 	    echo "clock: $(1) PASS"; \
 	else \
 	    echo "clock: $(1) FAIL"; \
@@ -97,24 +95,25 @@ clock-check-fault:
 	done < $(CLOCK_CASE)/expected.txt
 	@test $$(grep -c '^clock: .* FAIL' $(CLOCK_BUILD)/late_branch/clock.log) -eq 1
 	@echo "clock check fails on clock_late_branch as expected"
-	$(call clock_shift_fault,shift_trees,constraints.sdc,synthesized.v,expected.txt,2)
-	$(call clock_shift_fault,scan_en_held,constraints_scan_en_held.sdc,synthesized.v,expected_scan_en_held.txt,0)
-	$(call clock_shift_fault,no_netlist,constraints.sdc,missing.v,expected_no_netlist.txt,0)
+	$(call clock_case_fault,shift_trees,$(CLOCK_SHIFT_CASE),shift,constraints.sdc,parasitics.spef,synthesized.v,expected.txt,3)
+	$(call clock_case_fault,scan_en_held,$(CLOCK_SHIFT_CASE),shift,constraints_scan_en_held.sdc,parasitics.spef,synthesized.v,expected_scan_en_held.txt,0)
+	$(call clock_case_fault,no_netlist,$(CLOCK_SHIFT_CASE),shift,constraints.sdc,parasitics.spef,missing.v,expected_no_netlist.txt,0)
 	@echo "clock check fails on clock_shift_trees as expected"
 
 # SHIFT FAULT CASES
 # In clock_shift_trees the u_tx_occ tree reaches two of its flops over a long unbuffered wire
 # (7.5 kohm, 0.5 pF) and one flop takes scan_clk straight from its port, so shift must fail that
-# tree and the stray sink while the other trees pass, and still report every section. The same layout must also fail when scan_en
-# is held and so has no path, and when the synthesized netlist is missing. $(1) is the run, $(2) the
-# constraints, $(3) the netlist, $(4) the expected lines and $(5) the number of verdict lines that
-# fail.
-define clock_shift_fault
-	$(call clock_run,$(CLOCK_BUILD)/$(1),slow,shift,$(CLOCK_SHIFT_CASE)/$(2),scan_clk, \
-	    $(CLOCK_SHIFT_CASE)/layout.def,$(CLOCK_SHIFT_CASE)/parasitics.spef,$(CLOCK_SHIFT_CASE)/$(3))
+# tree, all scan_clk sinks together and the stray sink while the other trees pass, and still report
+# every section. The same layout must also fail when scan_en is held and so has no path, and when
+# the synthesized netlist is missing.
+# $(1) is the run, $(2) the case, $(3) the mode, $(4) the constraints, $(5) the parasitics, $(6) the
+# netlist, $(7) the expected lines and $(8) the number of verdict lines that fail.
+define clock_case_fault
+	$(call clock_run,$(CLOCK_BUILD)/$(1),slow,$(3),$(2)/$(4),$(CLOCK_CLOCKS_$(3)), \
+	    $(2)/layout.def,$(2)/$(5),$(2)/$(6))
 	@test "$$(cat $(CLOCK_BUILD)/$(1)/status)" != 0
 	@while read -r line; do \
 	    grep -Eq -- "$$line" $(CLOCK_BUILD)/$(1)/clock.log || { echo "clock check missed: $$line"; exit 1; }; \
-	done < $(CLOCK_SHIFT_CASE)/$(4)
-	@test $$(grep -c '^clock: .* FAIL' $(CLOCK_BUILD)/$(1)/clock.log) -eq $(5)
+	done < $(2)/$(7)
+	@test $$(grep -c '^clock: .* FAIL' $(CLOCK_BUILD)/$(1)/clock.log) -eq $(8)
 endef

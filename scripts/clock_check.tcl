@@ -233,6 +233,7 @@ set groups [expr {[llength $trees] ? $trees : $clocks}]
 set unclocked {}
 set unreached {}
 set off_tree {}
+set all_sinks {}
 foreach group $groups {
     dict set sinks $group {}
 }
@@ -252,94 +253,107 @@ foreach pin $registers {
             lappend unreached "[get_full_name $pin] ($name)"
             continue
         }
-        set group $name
-        if {[llength $trees]} {
-            if {![dict exists $tree_of [get_full_name $pin]]} {
-                lappend off_tree [get_full_name $pin]
-                continue
-            }
-            set group [dict get $tree_of [get_full_name $pin]]
-        }
         lassign [dict get $at $name] early late
         lassign [dict get $port_place $name] port_x port_y
         lassign [center [[sta::sta_to_db_pin $pin] getBBox]] x y
         set distance [expr {(abs($x - $port_x) + abs($y - $port_y)) / $microns / 1000.0}]
-        dict lappend sinks $group [list [expr {$late - [dict get $port_late $name]}] \
-                                        [expr {$early - [dict get $port_late $name]}] \
-                                        $distance $kind [get_full_name $pin]]
+        set sink [list [expr {$late - [dict get $port_late $name]}] [expr {$early - [dict get $port_late $name]}] \
+                      $distance $kind [get_full_name $pin]]
+        if {![llength $trees]} {
+            dict lappend sinks $name $sink
+            continue
+        }
+
+        # A sink off every tree still counts in the clock's own domain.
+        lappend all_sinks $sink
+        if {![dict exists $tree_of [get_full_name $pin]]} {
+            lappend off_tree [get_full_name $pin]
+            continue
+        }
+        dict lappend sinks [dict get $tree_of [get_full_name $pin]] $sink
     }
 }
 
 # JUDGEMENT
+# Each clock pin is held to both limits. Where one clock feeds several trees, all its sinks form one
+# domain, so the clock's own row judges them together and each tree keeps a row to show where a miss
+# lies.
 set max_insertion $::env(CLOCK_MAX_INSERTION_NS)
 set max_skew $::env(CLOCK_MAX_SKEW_NS)
+if {![string is double -strict $max_insertion] || ![string is double -strict $max_skew]} {
+    fail "insertion limit '$max_insertion' or skew limit '$max_skew' is not a number"
+}
 if {[llength $trees]} {
-    puts "clock: $clocks sinks grouped by tree, insertion from the $clocks port"
+    puts "clock: $clocks sinks grouped by tree, insertion from the $clocks port, the $clocks row over all its sinks"
     set heading tree
 } else {
     set heading clock
 }
-set width [tcl::mathfunc::max 9 {*}[lmap group $groups {string length $group}]]
+set width [tcl::mathfunc::max 9 {*}[lmap group [concat $groups $clocks] {string length $group}]]
 set row "%-${width}s %6s %6s %6s %8s %8s %8s %8s  %s"
-# An empty insertion limit reports the insertion without judging it.
-if {$max_insertion eq ""} {
-    puts [format "clock: limits none on insertion (reported only), %.3f ns skew" $max_skew]
-} else {
-    puts [format "clock: limits %.3f ns insertion, %.3f ns skew" $max_insertion $max_skew]
-}
+puts [format "clock: limits %.3f ns insertion, %.3f ns skew" $max_insertion $max_skew]
 puts [format $row $heading sinks flops macros "min ns" "max ns" "mean ns" "skew ns" verdict]
-set verdicts {}
-set failed 0
-foreach group $groups {
-    set label [expr {[llength $trees] ? "$clocks in $group" : $group}]
-    set ranked [lsort -real -decreasing -index 0 [dict get $sinks $group]]
+
+# Prints the row of one group of sinks and writes its sink list, latest first. Returns the verdict
+# line with the earliest and latest insertion, which are empty when the group has no sinks.
+proc judge {group label group_sinks} {
+    set width $::width
+    set ranked [lsort -real -decreasing -index 0 $group_sinks]
     set count [llength $ranked]
     if {!$count} {
-        puts [format $row $group 0 - - - - - - FAIL]
-        lappend verdicts "clock: $label FAIL: no sinks"
-        incr failed
-        continue
+        puts [format $::row $group 0 - - - - - - FAIL]
+        return [list "clock: $label FAIL: no sinks" {} {}]
     }
     set macro_count [llength [lsearch -all -index 3 $ranked macro]]
     set latest [lindex $ranked 0 0]
     set earliest [lindex $ranked end 0]
-    dict set bounds $group [list $earliest $latest]
     set total 0.0
     foreach sink $ranked {
         set total [expr {$total + [lindex $sink 0]}]
     }
     set skew [expr {$latest - $earliest}]
     set reasons {}
-    if {$max_insertion ne "" && $latest > $max_insertion} {
-        lappend reasons [format "insertion %.3f ns over %.3f" $latest $max_insertion]
+    if {$latest > $::max_insertion} {
+        lappend reasons [format "insertion %.3f ns over %.3f" $latest $::max_insertion]
     }
-    if {$skew > $max_skew} {
-        lappend reasons [format "skew %.3f ns over %.3f" $skew $max_skew]
+    if {$skew > $::max_skew} {
+        lappend reasons [format "skew %.3f ns over %.3f" $skew $::max_skew]
     }
     set verdict [expr {[llength $reasons] ? "FAIL" : "PASS"}]
     puts [format "%-${width}s %6d %6d %6d %8.3f %8.3f %8.3f %8.3f  %s" $group $count \
-              [expr {$count - $macro_count}] $macro_count $earliest $latest \
-              [expr {$total / $count}] $skew $verdict]
-    if {[llength $reasons]} {
-        lappend verdicts "clock: $label FAIL: [join $reasons {, }]"
-        incr failed
-    } else {
-        lappend verdicts "clock: $label PASS"
-    }
+              [expr {$count - $macro_count}] $macro_count $earliest $latest [expr {$total / $count}] $skew $verdict]
 
-    # Sink list, latest first
-    set report [open $reports/$group.tsv w]
+    set report [open $::reports/$group.tsv w]
     puts $report "insertion_ns\tearly_ns\tdistance_mm\tkind\tpin"
     foreach sink $ranked {
         puts $report [format "%.4f\t%.4f\t%.3f\t%s\t%s" {*}$sink]
     }
     close $report
+
+    if {[llength $reasons]} {
+        return [list "clock: $label FAIL: [join $reasons {, }]" $earliest $latest]
+    }
+    list "clock: $label PASS" $earliest $latest
 }
+
+set verdicts {}
+foreach group $groups {
+    set label [expr {[llength $trees] ? "$clocks in $group" : $group}]
+    lassign [judge $group $label [dict get $sinks $group]] verdict earliest latest
+    lappend verdicts $verdict
+    if {$earliest ne ""} {
+        dict set bounds $group [list $earliest $latest]
+    }
+}
+if {[llength $trees]} {
+    lappend verdicts [lindex [judge $clocks $clocks $all_sinks] 0]
+}
+set failed [llength [lsearch -all -glob $verdicts "* FAIL*"]]
 
 # BETWEEN TREES
 # A path from one tree to another sees the later tree's sinks against the earlier tree's, so each
-# entry is the latest insertion of the column's tree less the earliest of the row's. It is reported
-# and not judged, because hold slack decides whether it matters.
+# entry is the latest insertion of the column's tree less the earliest of the row's. The table is
+# not judged on its own, because the skew in the clock's own row already covers every pair of trees.
 if {[llength $trees] > 1} {
     set spread {}
     puts "clock: $clocks between trees, latest sink of the column less earliest sink of the row (ns)"
