@@ -2,6 +2,7 @@ CLOCK_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CLOCK_SCRIPT := $(CLOCK_PROJECT)/scripts/clock_check.tcl
 CLOCK_CASE := $(CLOCK_PROJECT)/tests/cases/clock_late_branch
 CLOCK_SHIFT_CASE := $(CLOCK_PROJECT)/tests/cases/clock_shift_trees
+CLOCK_SCAN_CASE := $(CLOCK_PROJECT)/tests/cases/clock_scan_late
 CLOCK_BUILD ?= $(CLOCK_PROJECT)/build/clock
 
 # LAYOUT
@@ -99,13 +100,22 @@ clock-check-fault:
 	$(call clock_case_fault,scan_en_held,$(CLOCK_SHIFT_CASE),shift,constraints_scan_en_held.sdc,parasitics.spef,synthesized.v,expected_scan_en_held.txt,0)
 	$(call clock_case_fault,no_netlist,$(CLOCK_SHIFT_CASE),shift,constraints.sdc,parasitics.spef,missing.v,expected_no_netlist.txt,0)
 	@echo "clock check fails on clock_shift_trees as expected"
+	$(call clock_case_fault,shift_pin_late,$(CLOCK_SCAN_CASE),shift,shift.sdc,pin_late.spef,synthesized.v,expected_shift_pin_late.txt,4)
+	$(call clock_case_fault,shift_tx_late,$(CLOCK_SCAN_CASE),shift,shift.sdc,tx_late.spef,synthesized.v,expected_shift_tx_late.txt,1)
+	$(call clock_case_fault,capture_pin_late,$(CLOCK_SCAN_CASE),capture,capture.sdc,pin_late.spef,synthesized.v,expected_capture_pin_late.txt,1)
+	@echo "clock check fails on clock_scan_late as expected"
 
-# SHIFT FAULT CASES
+# SHIFT AND CAPTURE FAULT CASES
 # In clock_shift_trees the u_tx_occ tree reaches two of its flops over a long unbuffered wire
 # (7.5 kohm, 0.5 pF) and one flop takes scan_clk straight from its port, so shift must fail that
 # tree, all scan_clk sinks together and the stray sink while the other trees pass, and still report
 # every section. The same layout must also fail when scan_en is held and so has no path, and when
 # the synthesized netlist is missing.
+# clock_scan_late has two flops close to the buffer of each tree. With pin_late.spef scan_clk crosses 8 kohm and
+# 0.5 pF before all three muxes, so every tree and all sinks together must fail shift on insertion
+# alone, and capture must fail scan_clk on insertion while the link clocks pass. With tx_late.spef
+# only the branch to the u_tx_occ select is long (3 kohm, 0.3 pF), so each tree passes and all
+# sinks together must fail shift on skew alone.
 # $(1) is the run, $(2) the case, $(3) the mode, $(4) the constraints, $(5) the parasitics, $(6) the
 # netlist, $(7) the expected lines and $(8) the number of verdict lines that fail.
 define clock_case_fault
