@@ -28,7 +28,7 @@ proc place_sram {name x y orientation} {
 # Words in a pair face a shared channel, and the descriptor macro faces the release band above.
 lassign [macro_size u_reorder.u_word0.u_mem] word_width word_height
 lassign [macro_size u_reorder.u_desc.u_mem] desc_width desc_height
-set reorder_x [expr {$core_llx + round(0.38 * $core_width)}]
+set reorder_x [expr {$core_llx + round($::env(REORDER_X_FRACTION) * $core_width)}]
 set word1_y [expr {$core_lly + $word_height + $channel}]
 set reorder_top [expr {$word1_y + $word_height + $halo + $desc_height}]
 place_sram u_reorder.u_word0.u_mem $reorder_x $core_lly MX
@@ -47,8 +47,10 @@ place_sram u_replay.u_word1.u_mem $replay_x $word1_y R0
 place_sram u_replay.u_desc.u_mem $replay_x [expr {$replay_top - $desc_height}] MX
 
 # LOCAL PAIR
+# The local pair stands on the reorder stack's column at the north edge, so that the two stacks wall
+# the receive logic off to the west and leave the east half to the transmit logic.
 lassign [macro_size u_extract.u_local0.u_mem] local_width local_height
-set local_x [expr {$core_urx - $local_width}]
+set local_x $reorder_x
 set local0_y [expr {$core_ury - $local_height}]
 set local1_y [expr {$local0_y - $channel - $local_height}]
 place_sram u_extract.u_local0.u_mem $local_x $local0_y R0
@@ -94,17 +96,21 @@ proc place_edge {edge names center pitch} {
 set west [concat [ports_matching {up_word*}] [ports_matching {rx_clk rx_rst_n}] [ports_matching {up_bc*}]]
 place_edge west $west $reorder_channel_y 2.4
 
-set band_center [expr {($replay_top + $local1_y) / 2.0}]
+set band_center [expr {$replay_top + $::env(EAST_PIN_RISE)}]
 set east [concat [ports_matching {dn_bc*}] [ports_matching {tx_clk tx_rst_n}] [ports_matching {dn_word*}]]
 place_edge east $east $band_center 2.4
 
 set north [ports_matching {m_axis_*}]
 set north_span [expr {2.52 * ([llength $north] - 1)}]
-place_edge north $north [expr {$local_x - $halo - $north_span / 2.0}] 2.52
+place_edge north $north [expr {$local_x + $local_width + $halo + $north_span / 2.0}] 2.52
 
-set south [concat [ports_matching {h*}] [ports_matching {scan_* test_mode}]]
+set south [concat [ports_matching {h*}] [ports_matching {scan_en scan_in* scan_out* test_mode}]]
 set south_span [expr {2.52 * ([llength $south] - 1)}]
 place_edge south $south [expr {$reorder_x - $halo - $south_span / 2.0}] 2.52
+
+# scan_clk enters between the reorder and replay stacks, where its wires to the controllers at the
+# west and east edges are of about equal length.
+place_edge south [ports_matching scan_clk] [expr {($reorder_x + [lindex [macro_size u_reorder.u_desc.u_mem] 0] + $replay_x) / 2.0}] 2.52
 
 # SCAN FLOPS
 source $::env(FLOW_DIR)/scan_swap.tcl
