@@ -64,7 +64,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Repeaters on the way to far sinks stand up to 400 um apart. A 400 um wire on Metal3 to Metal5 adds
+# a few picoseconds, while each stage costs 50 to 60 ps, so the tool's shortest spacing of 40 rows
+# made every trunk 0.5 ns per mm and put 18 to 27 inverters ahead of the far sinks.
+export CTS_BUF_DISTANCE = 400
 # The builder spends all the skew that it is allowed, and repair later spends what is left on data
 # paths. At 0.6 ns the link clocks came out at 0.53 and 0.61 ns of skew after routing, so the
 # limit lies well inside the specification's 0.6 ns, leaving room for routing and the SRAM lead.
