@@ -36,10 +36,12 @@ remove_fillers
 global_route -start_incremental
 
 # REPAIR
-# Slew, capacitance and fanout are repaired on violating nets alone, then setup on failing endpoints,
-# then hold up to the margin at both corners.
+# Slew, capacitance and fanout are repaired on violating nets alone, then setup up to its margin,
+# then hold up to the margin at both corners. Repair before routing times long nets from estimates,
+# and on the routed layout some of them came out 0.4 ns slower, so setup is repaired here once more
+# on the extracted wires.
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 {*}$::env(ECO_HOLD_TOOL_ARGS)
 detailed_placement
 

@@ -141,6 +141,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 ECO_BUILD := $(FLOW_BUILD)/eco
 ECO_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/dunmore_rpt/eco
 ECO_HOLD_MARGIN ?= 0.05
+ECO_SETUP_MARGIN ?= 0.6
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=eco \
            OPENROAD_EXE=$(PNR_EXE)
@@ -148,7 +149,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(FLOW_STAMPS)/eco: $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/flow/constraints_after_tree.tcl \
                     $(FLOW_PROJECT)/constraints/flow.sdc FORCE
 	@mkdir -p $(dir $@)
-	@(cat $(filter-out FORCE,$^); echo $(ECO_HOLD_MARGIN)) | sha256sum > $@.new
+	@(cat $(filter-out FORCE,$^); echo $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN)) | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(ECO_BUILD)/parasitics/slow.spef: $(FLOW_RESULTS)/6_final.gds
@@ -163,7 +164,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_BUILD)/parasitics
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $@
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    ECO_SPEF_slow=$(ECO_BUILD)/parasitics/slow.spef ECO_SPEF_fast=$(ECO_BUILD)/parasitics/fast.spef
 	$(LAYOUT_LOG_CHECK) $(ECO_LOGS)/6_0_eco.log || { rm -f $@; exit 1; }
 	@grep -q '^ECO after' $(ECO_LOGS)/6_0_eco.log || { rm -f $@; exit 1; }
