@@ -5,8 +5,10 @@ The block's plan was reviewed against the requirements before design work
 began, by working concrete cases through it and recomputing its budgets.
 Findings are grouped as ordinary operation (O), limits, errors and mode
 changes (E), and budgets (B). A second reading of the ARQ, sync and reset
-rules found six more cases (R1 to R6). Each fix is now in the specification
-or in *Dunmore-RPT interface*.
+rules found six more cases (R1 to R6). The floorplan and clocking revised for
+release 1.1 were reviewed the same way, by a reviewer who had no part in them
+and was given only the requirements and the plan (L1 to L4). Each fix is now
+in the specification or in *Dunmore-RPT interface*.
 
 A serious finding loses or corrupts data, hangs the link or misses a
 requirement. A minor one costs margin or bandwidth, or concerns a document.
@@ -186,3 +188,46 @@ that covers the case. Results are kept in ``runs/``.
      - The copy reads an ``hclk`` holding register without reset, which
        stays stable through the handshake.
      - run h_reset
+   * - L1
+     - In ``shift`` at the slow corner, the path from ``scan_clk`` to the
+       farthest transmit flops adds up to 2.67 to 2.97 ns from the revised
+       plan's own figures. The budget table had no row for ``shift`` or for
+       the ``hclk`` domain in ``capture``, so its margin was counted once and
+       spent in both modes.
+     - serious
+     - The budget now has a ``scan_clk`` column, with the route from the
+       ``scan_clk`` pin in place of the functional pin and pulse gate. The
+       bound is claimed for ``scan_clk`` only from the routed layout's
+       measurement.
+     - ``make clock-check`` on R8, every pin and mode at three corners
+   * - L2
+     - The plan costed a repeater stage 400 um apart at 50 to 60 ps. By the
+       kit's Liberty such a stage takes 130 to 200 ps with a buffer, so the
+       ``scan_clk`` routes and the far transmit branch could reach 2.6 to
+       3.8 ns.
+     - serious
+     - The budget is rebuilt at the stage delays measured on the routed tree
+       (70 to 110 ps per inverter stage, about 0.4 ns per mm with the leaf
+       levels). The controllers stay beside their functional pins, because
+       the measured insertion keeps its margin in every mode and a controller
+       moved onto the trunk would lengthen the functional route.
+     - runs P8 to P10 and R8, ``make clock-check``
+   * - L3
+     - The transmit error counters sit beside the register port in the
+       south-west, 2.5 mm from ``tx_clk``, while the regions put the transmit
+       logic in the east half. The configuration copy still pulls them west.
+     - minor
+     - None. The counters are read only by the register port, so the
+       south-west is their shortest place. The specification now says so,
+       and their branch (about 1.0 ns from the root gate) is inside the
+       budget.
+     - ``make clock-check`` (farthest sink), ``make domain-picture`` on R8
+   * - L4
+     - The leaf clock gates of the configuration and counter copies were not
+       listed among ``scan_en``'s loads. Without a test enable, a chain
+       through a shadow flop would lose shift edges whenever its enable bit
+       is 0.
+     - serious
+     - Every clock gate's test enable is ``scan_en`` in the RTL; the Test pins
+       section now lists all twelve gates.
+     - ``make scan-check`` on the final netlist (every chain, every flop)

@@ -419,41 +419,64 @@ there:
      - ``scan_clk``
      - Both controller selects and the ``hclk`` test mux, to every tree
 
-At the slow corner a mux or gate level costs about 0.3 ns and a buffer level
-0.15 to 0.25 ns.
+At the slow corner a mux or gate level costs about 0.3 ns. In ``func`` a
+clock enters at its pin, passes the controller's pulse gate and select and a
+root gate, and then its tree. In ``shift``, and for the ``hclk`` domain in
+``capture``, ``scan_clk`` enters at its own pin and reaches the controller's
+select, or the ``hclk`` test mux, over a buffered route that takes the place
+of the functional pin and the pulse gate.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Levels
-     - Budget (ns)
+     - ``func`` and capture pulses (ns)
+     - ``scan_clk`` in shift (ns)
+   * - Route from the pin to the controller
+     - 0.1
+     - 0.5
    * - Controller pulse gate
-     - 1
      - 0.3
+     -
    * - Controller select
-     - 1
+     - 0.3
      - 0.3
    * - Root gate
-     - 1
+     - 0.3
      - 0.3
    * - Tree to the farthest sink
-     - about 8
-     - 1.6
+     - 1.3
+     - 1.3
    * - Margin
-     -
-     - 0.2
+     - 0.4
+     - 0.3
    * - Total
-     -
+     - 2.7
      - 2.7
 
+The ``hclk`` domain has no controller and no root gate, so in ``capture`` its
+path from ``scan_clk`` (route, test mux, tree) is shorter than the shift row.
+
 At the Liberty fanout limit of 8, which binds the tree too, five levels serve
-32,768 sinks, more than any domain has. Five levels take 0.75 to 1.25 ns,
-which leaves 0.35 to 0.85 ns of the tree budget for the wire to the farthest
-sink. That sink is about 1.75 mm from the ``tx_clk`` pin (the west end of the
-reorder channel) and about 1.55 mm from the ``rx_clk`` pin (the east end of
-the reorder stack). If the first tree misses this budget, the floorplan moves
-before any clock setting does.
+32,768 sinks, more than any domain has. The rest of the tree is the wire to
+the farthest sink, driven by repeaters. On Metal3 to Metal5 the wire's own RC
+delay is small against a repeater's, so the repeaters stand up to 400 um apart
+(``CTS_BUF_DISTANCE``). Each stage then costs 70 to 110 ps at the slow
+corner, about 0.4 ns per mm with the leaf levels, where the tool's shortest
+spacing of 40 rows (151 um) cost about 0.6 ns per mm. With the column of
+macros at 0.21 of the core width, ``tx_clk`` reached 2.33 ns after the tree
+at the short spacing and 1.72 ns at 400 um (runs P8 and P9).
+
+The reorder channel's west end is about 2.0 mm from the ``tx_clk`` pin, and
+its east end about 1.3 mm from the ``rx_clk`` pin. The farthest ``tx_clk``
+flops are the transmit error counters, which the register port copies and
+which therefore sit beside it in the south-west, about 2.5 mm from the pin.
+Their tree takes about 1.0 ns from the root gate. The ``scan_clk`` pin sits on
+the south edge between the reorder and replay stacks, about 1.8 mm from the
+receive controller and 1.4 mm from the transmit controller, and its route to
+the transmit select takes about 0.5 ns. The tree builder balances the three
+trees in ``shift``, so ``scan_clk`` reaches every sink within a few tenths of
+a nanosecond of the latest tree.
 
 Skew is at most 0.6 ns per domain, flops and macros together, in every mode.
 In ``func`` and ``capture`` the sinks of one clock pin form a domain. In
@@ -635,8 +658,9 @@ Test pins
 ~~~~~~~~~
 
 ``test_mode`` is static. ``scan_en`` switches between shift and capture, and
-reaches every scan flop's scan enable, the four root gates' test enables and
-both clock controllers. It is timed in both test modes:
+reaches every scan flop's scan enable, the test enables of all twelve clock
+gates (the four root gates and the eight leaf gates of the configuration and
+counter copies) and both clock controllers. It is timed in both test modes:
 
 .. list-table::
    :header-rows: 1
@@ -779,7 +803,7 @@ and the two macros of a pair face one channel of 150 um. Halos are at least
      - Pins face
    * - ``u_reorder/u_word0``
      - MX
-     - south edge, west edge at 0.38 of the core width
+     - south edge, west edge at 0.27 of the core width
      - up, reorder channel
    * - ``u_reorder/u_word1``
      - R0
@@ -791,7 +815,7 @@ and the two macros of a pair face one channel of 150 um. Halos are at least
      - up, release band
    * - ``u_extract/u_local0``
      - R0
-     - north-east corner
+     - north edge, west edge in line with the reorder stack
      - down, local channel
    * - ``u_extract/u_local1``
      - MX
@@ -810,21 +834,43 @@ and the two macros of a pair face one channel of 150 um. Halos are at least
      - above ``u_replay/u_word1``, 40 um halo
      - up, transmit band
 
-On the nominal core the reorder stack spans x 756 to 1,459 and y 0 to 767,
-the local pair x 1,287 to 1,990 and y 903 to 1,327, and the replay stack
-x 1,573 to 1,990 and y 0 to 691. The placer is kept out of channel mouths by
-soft blockages where global routing shows overflow.
+The reorder stack and the local pair stand in one column, which divides the
+core into a receive half to the west and a transmit half to the east. Only
+the release band between the reorder descriptor macro and the local pair, and
+the two channels, connect the halves. On the frozen core the column spans
+x 564 to 1,267, the reorder stack y 11 to 778 and the local pair y 956 to
+1,380, and the replay stack x 1,646 to 2,063 and y 11 to 703. The placer is
+kept out of channel mouths by soft blockages where global routing shows
+overflow.
+
+The column's place follows from the areas of the two halves and from the
+reorder channel, which both link trees must reach across its whole width. At
+0.27 of the core width the receive half keeps 514 um of width (about
+700,000 um2) for 284,000 um2 of receive and register-port cells, and the
+transmit half, its channels included, about 900,000 um2 for 440,000 um2 of
+transmit cells, at the placement density of 0.6. With the
+column at 0.21 the receive logic spread north over the whole west edge and
+``tx_clk`` reached the reorder channel's west end 0.13 mm later.
 
 Regions and pins
 ~~~~~~~~~~~~~~~~
 
-The regions follow the data flow. Receive logic fills the west and
-south-west, and writes the reorder channel from its west end. The register
-port sits in the south-west corner. The extractor and the reorder release
-logic sit in the release band above the reorder stack, between its descriptor
-pins and the west end of the local channel. The transmitter sits in the east
-band between the replay stack and the local pair, where the replay descriptor
-pins and the replay channel open.
+The regions follow the data flow. Receive logic fills the west half, and
+writes the reorder channel from its west end. The register port sits in the
+south-west corner beside its pins. The extractor and the reorder release logic
+sit in the release band above the reorder stack and at the east ends of the
+reorder and local channels. The transmitter and the replay unit, its packet
+table included, fill the east half between the column, the replay stack and
+the east pins.
+
+In release 1.0 the local pair stood in the north-east corner, and the east
+third of the core was walled by macros. The transmit logic then spread over the
+whole north half, and the replay table (1,692 flops) was placed in the
+north-west, 2.4 mm from the ``tx_clk`` pin. The table's only neighbours are
+the replay timer, the transmit configuration copy and a few slot registers.
+The configuration copy takes its values from the register port in the
+south-west, so the placer pulled the table towards it, into the free area of
+the north-west.
 
 .. list-table::
    :header-rows: 1
@@ -833,23 +879,27 @@ pins and the replay channel open.
    * - Edge
      - Ports
      - Pins
-     - Place (nominal core)
+     - Place (frozen core)
    * - West
      - ``up_word``, ``up_bc``, ``rx_clk``, ``rx_rst_n``
      - 84
-     - centred on the reorder channel (y 220 to 370)
+     - centred on the reorder channel, y 207 to 406
    * - East
      - ``dn_word``, ``dn_bc``, ``tx_clk``, ``tx_rst_n``
      - 84
-     - transmit band, y 691 to 903 (212 um)
+     - above the replay stack, y 753 to 952
    * - North
      - ``m_axis_*``
      - 67
-     - just west of ``u_local0`` (x below 1,287)
+     - just east of ``u_local0``, x 1,307 to 1,473
    * - South
-     - AHB-Lite, ``hclk``, ``hresetn``, test pins
-     - 103
-     - west of the reorder stack (x below 756)
+     - AHB-Lite, ``hclk``, ``hresetn``, test pins but ``scan_clk``
+     - 102
+     - west of the reorder stack, x 270 to 524
+   * - South
+     - ``scan_clk``
+     - 1
+     - between the reorder and replay stacks, x 1,457
 
 Power grid
 ~~~~~~~~~~
