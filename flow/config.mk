@@ -55,6 +55,15 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
+# Liberty's default fanout limit for the cells, which the shared ties below keep to.
+export FANOUT_LIMIT = 8
+# Constant bus pins of an SRAM share a tie within 60 um, about three of its 17.7 um bit columns. With
+# the 40 um halo between tie and pins such a net stays near 0.1 pF, against the tie's limit of 0.3 pF.
+# Neither the kit nor the SRAM datasheet, LEF or Liberty asks for a tie for each pin. Enables, clocks
+# and DLY keep a tie each, because a glitch there would change what the SRAM does.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/ties.tcl
+export TIE_MAX_FANOUT = $(FANOUT_LIMIT)
+export TIE_SHARE_SPAN = 60
 
 # CLOCK TREE
 # Port budgets follow the tree, so the constraints are read again once it is built.
