@@ -55,8 +55,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
-# Liberty's default fanout limit for the cells, which the shared ties below keep to.
+# Liberty's default fanout limit for the cells, which the trees and shared ties below keep to.
 export FANOUT_LIMIT = 8
+# scan_en and the reset nets are built as balanced trees ahead of the timing-driven placement. The
+# levels take these cells from the loads up, the last one for every level above.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fanout_trees.tcl
+export FANOUT_TREE_PINS = SCE RESET_B SET_B
+export FANOUT_TREE_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 # Constant bus pins of an SRAM share a tie within 60 um, about three of its 17.7 um bit columns. With
 # the 40 um halo between tie and pins such a net stays near 0.1 pF, against the tie's limit of 0.3 pF.
 # Neither the kit nor the SRAM datasheet, LEF or Liberty asks for a tie for each pin. Enables, clocks
