@@ -146,8 +146,8 @@ had 18 to 27 levels behind the root gate, almost all of fanout 1:
    ...                                  seven more at one spot
    2.224 ^ clkbuf_leaf_281__00514_/Y (sg13g2_inv_4)
 
-The tree builder takes any ``CTS_BUF_DISTANCE`` below 40 rows as 151 um
-(CTS-0916), and it put a repeater at that spacing along every trunk, at about
+The tree builder takes any ``CTS_BUF_DISTANCE`` below 40 rows as 151 um,
+and it put a repeater at that spacing along every trunk, at about
 0.6 ns per mm. The wire's own RC delay over 400 um on Metal3 to Metal5 is a
 few picoseconds, so ``CTS_BUF_DISTANCE`` is now 400 um. On P9 against P8
 (same placement) that took ``tx_clk`` from 2.329 to 1.724 ns and shift from
