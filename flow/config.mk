@@ -55,18 +55,18 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
-# Liberty's default fanout limit for the cells, which the trees and shared ties below keep to.
+# Ahead of the placement repair, scan_en and the reset nets are built as balanced trees and the SRAM
+# pins share ties, both within Liberty's default fanout limit. The tree levels take these cells from
+# the loads up, the last one for every level above.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export FANOUT_LIMIT = 8
-# scan_en and the reset nets are built as balanced trees ahead of the timing-driven placement. The
-# levels take these cells from the loads up, the last one for every level above.
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fanout_trees.tcl
 export FANOUT_TREE_PINS = SCE RESET_B SET_B
 export FANOUT_TREE_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export FANOUT_TREE_INVERTER = sg13g2_inv_2
 # Constant bus pins of an SRAM share a tie within 60 um, about three of its 17.7 um bit columns. With
 # the 40 um halo between tie and pins such a net stays near 0.1 pF, against the tie's limit of 0.3 pF.
 # Neither the kit nor the SRAM datasheet, LEF or Liberty asks for a tie for each pin. Enables, clocks
 # and DLY keep a tie each, because a glitch there would change what the SRAM does.
-export PRE_RESIZE_TCL = $(FLOW_DIR)/ties.tcl
 export TIE_MAX_FANOUT = $(FANOUT_LIMIT)
 export TIE_SHARE_SPAN = 60
 

@@ -88,7 +88,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 # PLACEMENT
 $(FLOW_STAMPS)/stitch: $(FLOW_PROJECT)/flow/scan_stitch.tcl $(FLOW_PROJECT)/flow/domain_regions.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/placed: $(addprefix $(FLOW_PROJECT)/flow/,placed.tcl fanout_trees.tcl ties.tcl) FORCE
+$(FLOW_STAMPS)/placed: $(addprefix $(FLOW_PROJECT)/flow/,placed.tcl place_repair.tcl fanout_trees.tcl ties.tcl) FORCE
 	$(content_stamp)
 
 $(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/stitch

@@ -68,7 +68,7 @@ def make_rules(clock_logic):
           'timing-eco': 'hold, timing ECO'}),
         ('port buffer', name_is(r'(input|output)\d+'), {'global-placement': 'port buffers'}),
         ('own port buffer', name_is(r'\w+_port\d*'), {'clock-tree': 'port buffers'}),
-        ('fanout tree', name_is(r'fanout_tree\d+'), {'global-placement': 'buffers, fanout trees'}),
+        ('fanout tree', name_is(r'fanout_tree\d+'), {'placement-repair': 'buffers, fanout trees'}),
         ('rebuffer', name_is(r'(rebuffer|split)\d+'),
          {'global-placement': 'buffers, timing-driven placement', 'clock-tree': 'buffers, after the tree',
           'global-route': 'buffers, at global route', 'timing-eco': 'buffers, timing ECO'}),

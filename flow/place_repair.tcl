@@ -1,0 +1,2 @@
+source $::env(FLOW_DIR)/fanout_trees.tcl
+source $::env(FLOW_DIR)/ties.tcl
