@@ -850,42 +850,49 @@ tree, hold and repair buffers. The first synthesis gave 45,979 cells at 96 and
 ``WINDOW`` (receive scoreboard, storage-order list, replay table with its
 start times) is kept in flops.
 
-The design needs about 43,600 cells as placed. The breakdown below is that of
-the final layout (run R6, ``make cell-breakdown``):
+The design needs about 41,000 cells as placed. The breakdown below is that
+of run R7, the flow after release 1.0 (``make cell-breakdown``):
 
 .. list-table::
    :header-rows: 1
 
    * - Purpose
      - Cells
-   * - Logic from synthesis (6,687 scan flops and 23,551 other cells)
-     - 30,238
+   * - Logic from synthesis (6,687 scan flops and 23,560 other cells)
+     - 30,247
    * - Clock gates, clock controllers and the ``hclk`` test mux
      - 27
    * - Clock-tree cells, always-on branch buffers included
-     - 1,739
-   * - Hold buffers (752 after the tree, 384 at global route, 5 in the ECO)
-     - 1,141
-   * - Setup, slew and fanout repair (5,336 in timing-driven placement, 538 at
-       placement, 557 after the tree, 1,027 at global route, 497 gates rebuilt)
-     - 7,955
+     - 1,698
+   * - Hold buffers (711 after the tree, 313 at global route, 9 in the ECO)
+     - 1,033
+   * - Balanced trees of ``scan_en`` and the reset nets
+     - 1,471
+   * - Setup, slew and fanout repair (3,693 in timing-driven placement, 405 at
+       placement, 592 after the tree, 248 at global route, 468 gates rebuilt)
+     - 5,406
    * - Port buffers
      - 311
-   * - Tie cells on the reset pins of flops without a reset
-     - 2,126
+   * - Tie cells (209 shared on SRAM bus pins, 88 on single-bit SRAM pins,
+       518 on standard cells, mostly reset pins of flops without a reset,
+       2 on ports)
+     - 817
    * - Antenna diodes
      - 40
    * - SRAMs
      - 8
    * - Total
-     - 43,585
+     - 41,058
 
 Liberty's fanout limit of 8 holds on signals as on clocks, and the
 floorplan's 584 signal nets with more loads need at least 3,594 buffers
-(``scan_en`` alone 955). That, the tie cells that every flop without a reset
-needs (the kit has no scan flop without one) and the hold buffers into the
-SRAMs make up most of the difference to the plan. The specification's ceiling
-is 62,000.
+(``scan_en`` alone 955). ``scan_en`` and the reset nets are built as
+balanced trees on the placement, and the other nets are buffered by the
+timing-driven placement. A tie cell drives up to 8 constant SRAM bus pins
+within 60 um. The tie cells that every flop without a reset needs (the kit
+has no scan flop without one), the hold buffers into the SRAMs and the
+buffers on data nets make up most of the difference to the plan. The
+specification's ceiling is 62,000.
 
 Verification
 ------------

@@ -165,11 +165,65 @@ specification's uncertainty, scan flops and clock gates in, ideal clocks.
      - 0
      - 761,016 cells (55.5%)
      - 43,585
+   * - P7
+     - 55eb967
+     - global and detailed route
+     - +0.648 (global route)
+     - 0.00
+     - -
+     - 0
+     - 0
+     - 745,639 cells
+     - 41,324
+   * - P8
+     - 4bec2ed
+     - global and detailed route
+     - +0.648 (global route)
+     - 0.00
+     - -
+     - 0
+     - 0
+     - 746,428 cells
+     - 41,327
+   * - P9
+     - d5aefc9
+     - GDS with ECO
+     - +0.674 (ECO)
+     - 0.00
+     - +0.051 (ECO)
+     - 0
+     - 0
+     - 745,686 cells
+     - 41,001
+   * - P10
+     - d5aefc9, trees on all nets over the limit
+     - global and detailed route
+     - +0.650 (global route)
+     - 0.00
+     - -
+     - 0
+     - 0
+     - 756,190 cells
+     - 40,729
+   * - R7
+     - 673a175
+     - GDS with ECO, sign-off slack and electrical
+     - +0.688 (slack)
+     - 0.00
+     - +0.054 (slack)
+     - 0
+     - 0 (router)
+     - 747,950 cells
+     - 41,058
 
 Rows R1 to R6 are sign-off figures (S and T runs) on the routed layout, with propagated
 clocks and extracted parasitics, over every mode and both corners.
+R7's slack and hold come from sign-off's slack check alone. P7 to P10 are trials
+of the cell recovery, with the setup slack of the repair at global route or of
+the timing ECO's report on sign-off's extraction.
 
 Records: ``trial_synthesis.rst`` (S96, S64), ``placement.rst`` (P1, P2),
 ``route_r1.rst`` (R1, S1), ``route_r3.rst`` (R2, S2, C1, C2, R3, S3),
 ``closure_r5.rst`` (T1 to T4, R4 to R6, P4 to P6), ``release.rst`` (S6, S7, S8),
+``cells_r7.rst`` (P7 to P11, R7),
 ``mutants.rst``.
