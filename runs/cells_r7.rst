@@ -385,9 +385,13 @@ and a clock tree with larger clusters.
 Not run and weaknesses
 ----------------------
 
-- Only the slack and electrical checks of sign-off were run on R7, and
-  ``make clock-check`` and ``make cell-breakdown``. The hand-off views, the
-  rest of sign-off and the project's other scripts were not run on it.
+- Only the slack and electrical checks of sign-off were run on R7. Of the
+  project's scripts the clock check, the cell breakdown, the layout plan
+  check, and the scan-shift, four-state reset and gating checks on the final
+  netlist were run and passed (8 chains shift at their listed lengths, 9
+  outputs known after reset, 94.0% of flops gated). The hand-off views, the
+  rest of sign-off (equivalence, DRC, LVS, IR drop and power among them) and
+  the power scripts were not run on it.
 - tx_clk keeps 0.126 ns of insertion margin on R7 against R6's 0.247 ns,
   and the shift trees start 0.6 ns later from the ``scan_clk`` pin. Ahead of
   routing the tree builder's own figure for tx_clk moved by up to 0.17 ns
