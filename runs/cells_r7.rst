@@ -377,10 +377,13 @@ their own nets. The largest classes beyond it are:
 - 1,033 hold buffers, set mainly by the 0.1 ns hold margin of the repairs
   ahead of the ECO.
 
-Not tried: a smaller hold margin ahead of the ECO, which leaves more to the
-ECO's repair on sign-off's extraction; sharing the ties of standard cells
-beyond the repair's own merge (518 ties for 3,092 pins, where 387 would do);
-and a clock tree with larger clusters.
+A hold margin of 0.05 ns in place of 0.1 ns, tried on the tree stage of
+R7's placement alone, put in 544 hold buffers after the tree against 711,
+and would leave more to the ECO. Not tried: sharing the ties of standard
+cells beyond the repair's own merge (518 ties for 3,092 pins, where 387
+would do), skipping the design repair at global route, whose buffers mostly
+serve no limit, and a clock tree with larger clusters. Together these come
+to a few hundred cells, short of the 1,050.
 
 Not run and weaknesses
 ----------------------
