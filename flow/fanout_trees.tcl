@@ -1,9 +1,9 @@
 # TEST AND RESET NETS
 # The repair during the timing-driven placement buffers a net with thousands of loads as a chain
-# (scan_en 22 deep with 1,442 cells in run R6). Each such net, whose loads past FANOUT_LIMIT are at
-# least nine in ten pins named in FANOUT_TREE_PINS, loses the buffers and inverters of that repair
-# here and is built again as a balanced tree by location. The trees and their nets are dont_touch,
-# so that later repair neither strips nor rebuffers them.
+# (scan_en 22 deep with 1,442 cells in run R6). Each net with more loads than FANOUT_LIMIT, nine in
+# ten of them pins named in FANOUT_TREE_PINS, loses the buffers and inverters of that repair here
+# and is built again as a balanced tree by location. The trees and their nets are dont_touch, so
+# that later repair neither strips nor rebuffers them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set limit $::env(FANOUT_LIMIT)
