@@ -25,7 +25,10 @@ export SKIP_REPORT_METRICS = 1
 
 # TIMING
 export CORNERS = slow fast
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is repaired to 0.05 ns ahead of routing, on estimated wires, and the timing ECO repairs it
+# again on the routed layout's extracted wires. With 0.1 ns here the flow put in 854 hold buffers,
+# where 437 and the ECO's 125 served.
+export HOLD_SLACK_MARGIN = 0.05
 
 # FLOORPLAN
 # The outline is fixed at RTL freeze, where it was derived from the netlist at 53% utilization and an
@@ -101,6 +104,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# No repair at global route. On global routes it padded hold at 130 ends, where the extracted layout
+# needed 24, and most of its 234 design-repair buffers split nets that met every limit. The timing
+# ECO repairs slew, capacitance, fanout, setup and hold on the extracted wires instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 
 # FINISH

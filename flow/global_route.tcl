@@ -9,9 +9,3 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# SETUP REPAIR
-# The stage's repair takes the layout tool's own arguments for it, which keep it to failing paths.
-rename repair_timing_helper stage_repair_timing_helper
-proc repair_timing_helper {args} {
-    stage_repair_timing_helper {*}$args {*}$::env(GRT_SETUP_TOOL_ARGS)
-}
