@@ -29,12 +29,6 @@ export CTS_TOOL_ARGS = -max_skew $$(CTS_SKEW_LIMIT)
 # Settings of laypnr's own, kept in the database from the clock tree on.
 export LAYOUT_TOOL_TCL = $(TOOLS_DIR)/layout_settings.tcl
 
-# GLOBAL ROUTE
-# laypnr's setup repair on global routes sizes and buffers cells on every path together, also where
-# no end fails (RSZ-9969): on R6 it put in 681 buffers and resized 668 cells with every end met.
-# -few_cells keeps it to the cells of failing paths.
-export GRT_SETUP_TOOL_ARGS = -few_cells
-
 # TIMING ECO
 # laypnr's hold repair also pads ends that meet the margin narrowly, which put some 870 buffers on
 # the routed layout for 33 ends that missed it. -hold_missed_only keeps the ECO to the ends that miss.
