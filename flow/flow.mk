@@ -140,7 +140,10 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 # which the final report and the GDS merge then finish as usual.
 ECO_BUILD := $(FLOW_BUILD)/eco
 ECO_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/dunmore_rpt/eco
-ECO_HOLD_MARGIN ?= 0.05
+# The nets that the ECO adds or reroutes are timed on estimates until sign-off extracts them again.
+# On R8 a hold end that the ECO left at +0.051 ns came out at +0.030 ns extracted, so hold is
+# repaired to 0.08 ns.
+ECO_HOLD_MARGIN ?= 0.08
 ECO_SETUP_MARGIN ?= 0.6
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=eco \
