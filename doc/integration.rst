@@ -33,17 +33,25 @@ across it, and keep its own cells out of the die.
    * - East
      - ``dn_word``, ``dn_bc``, ``tx_clk``, ``tx_rst_n``
      - Metal3
-     - centred on the band between the replay stack and the local pair, 2.40 um
+     - above the replay stack, y 753 to 952 um, 2.40 um
    * - North
      - ``m_axis_*``
      - Metal2
-     - just west of the local pair, 2.52 um
+     - just east of ``u_local0``, x 1,307 to 1,473 um, 2.52 um
    * - South
-     - AHB-Lite, ``hclk``, ``hresetn``, ``scan_*``, ``test_mode``
+     - AHB-Lite, ``hclk``, ``hresetn``, ``scan_en``, ``scan_in``,
+       ``scan_out``, ``test_mode``
      - Metal2
-     - west of the reorder stack, 2.52 um
+     - west of the reorder stack, x 270 to 524 um, 2.52 um
+   * - South
+     - ``scan_clk``
+     - Metal2
+     - between the reorder and replay stacks, x 1,456.8 um
 
-The LEF gives each pin's exact place. Inside the block each SRAM keeps a
+In release 1.1 the east, north and ``scan_clk`` pins moved from their release
+1.0 places (east pins in the band below the local pair, ``m_axis`` pins west
+of the local pair, ``scan_clk`` among the south pins); every pin kept its
+edge and layer. The LEF gives each pin's exact place. Inside the block each SRAM keeps a
 40 um halo free of cells. The chip needs no keep-out beyond the die.
 
 Clocks
@@ -84,34 +92,42 @@ Each link clock enters a clock controller beside its pin, which passes the
 functional clock in functional operation, ``scan_clk`` in shift and two
 functional pulses in capture. ``hclk`` passes a test mux that selects
 ``scan_clk`` whenever ``test_mode`` is 1. Behind them sit the four root clock
-gates. The chip tree should balance to the insertion delays below (run R6,
-``make clock-check``, ``func`` mode, from each clock pin to the registers and
-SRAM clock pins):
+gates. The chip tree should balance to the insertion delays below (run R8,
+``make clock-check``, from each clock pin to the registers and SRAM clock
+pins, on sign-off's extraction):
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock pin
+   * - Clock pin and mode
      - Slow, min / mean / max (ns)
-     - Typical (ns)
-     - Fast (ns)
-   * - ``rx_clk``
-     - 1.813 / 1.877 / 1.920
-     - 1.146 / 1.196 / 1.225
-     - 0.774 / 0.817 / 0.845
-   * - ``tx_clk``
-     - 2.250 / 2.324 / 2.453
-     - 1.430 / 1.492 / 1.540
-     - 0.979 / 1.031 / 1.064
-   * - ``hclk``
-     - 1.374 / 1.395 / 1.414
-     - 0.862 / 0.881 / 0.897
-     - 0.580 / 0.594 / 0.609
+     - Typical, min / max (ns)
+     - Fast, min / max (ns)
+   * - ``rx_clk``, ``func`` and ``capture``
+     - 1.311 / 1.358 / 1.401
+     - 0.848 / 0.892
+     - 0.577 / 0.619
+   * - ``tx_clk``, ``func`` and ``capture``
+     - 1.874 / 1.935 / 2.048
+     - 1.170 / 1.270
+     - 0.776 / 0.881
+   * - ``hclk``, ``func``
+     - 1.068 / 1.082 / 1.109
+     - 0.676 / 0.698
+     - 0.450 / 0.479
+   * - ``scan_clk``, ``capture`` (``hclk`` domain)
+     - 2.204 / 2.217 / 2.244
+     - 1.390 / 1.412
+     - 0.937 / 0.966
+   * - ``scan_clk``, ``shift`` (all chains)
+     - 2.155 / 2.222 / 2.329
+     - 1.352 / 1.452
+     - 0.913 / 1.018
 
-In ``capture`` the link clocks reach the same registers through the same
-trees and give the same figures. In ``shift`` all three trees hang on
-``scan_clk``, and reach their registers 2.68 to 2.88 ns after the ``scan_clk``
-pin at the slow corner and 1.15 to 1.25 ns at the fast one.
+Every figure is within the 2.7 ns of the specification, and skew within each
+domain is at most 0.175 ns (``tx_clk`` and ``scan_clk`` in ``shift``, slow
+corner). In release 1.0 (run R6) ``scan_clk`` reached 2.884 ns in ``shift``
+and 2.767 ns in ``capture``, and ``tx_clk`` 2.453 ns.
 
 Resets
 ------
@@ -398,16 +414,16 @@ Until a run measures the pause loop these limits are planning figures.
 Known weaknesses
 ----------------
 
-- Hold at the fast corner has 45 ps of margin in ``shift`` (``scan_in[4]``
-  into chain 4) and 55 ps in ``func`` and ``capture`` (flops into SRAM data
-  and address pins). Chip timing with the fast views must keep the block's
+- Hold at the fast corner has 61 ps of margin in every mode (flops into SRAM
+  data pins, run R8). Chip timing with the fast views must keep the block's
   hold uncertainty of 50 ps.
-- ``tx_clk`` has 0.25 ns of insertion margin against the specification's
-  2.7 ns at the slow corner. Its farthest flops, the replay table, sit in the
-  north-west, 2.4 mm from the pin.
-- ``scan_en`` reaches its 6,688 loads through a buffer chain 22 cells deep,
-  5.6 ns at the slow corner. It meets its bounds with 2.4 ns to spare in
-  capture, but the tester must keep the specification's timing.
+- The transmit error counters are the farthest ``tx_clk`` flops, 2.5 mm
+  from the pin beside the register port, which reads them. ``tx_clk`` keeps
+  0.65 ns of insertion margin against the specification's 2.7 ns, and
+  ``scan_clk`` 0.37 ns in ``shift``.
+- ``scan_en`` reaches its 6,712 loads through a balanced tree of 963 buffers
+  and inverters, at most 6 deep. Its fall reaches the last load 3.1 ns after
+  the port at the slow corner in ``capture``, against the bound of 8.333 ns.
 - IR drop is static with ideal supplies at the strap ends. Current density
   and dynamic drop are not checked.
 - The eight SRAMs are not tested by the scan chains (see Test pins and

@@ -922,45 +922,47 @@ tree, hold and repair buffers. The first synthesis gave 45,979 cells at 96 and
 ``WINDOW`` (receive scoreboard, storage-order list, replay table with its
 start times) is kept in flops.
 
-The design needs about 41,000 cells as placed. The breakdown below is that
-of run R7, the flow after release 1.0 (``make cell-breakdown``):
+The design needs about 39,900 cells as placed. The breakdown below is that
+of run R8, the layout of release 1.1 (``make cell-breakdown``):
 
 .. list-table::
    :header-rows: 1
 
    * - Purpose
      - Cells
-   * - Logic from synthesis (6,687 scan flops and 23,560 other cells)
-     - 30,247
+   * - Logic from synthesis (6,687 scan flops and 23,304 other cells)
+     - 29,991
    * - Clock gates, clock controllers and the ``hclk`` test mux
      - 27
    * - Clock-tree cells, always-on branch buffers included
-     - 1,698
-   * - Hold buffers (711 after the tree, 313 at global route, 9 in the ECO)
-     - 1,033
+     - 1,392
+   * - Hold buffers (437 after the tree, 157 in the timing ECO)
+     - 594
    * - Balanced trees of ``scan_en`` and the reset nets
      - 1,471
-   * - Setup, slew and fanout repair (3,693 in timing-driven placement, 405 at
-       placement, 592 after the tree, 248 at global route, 468 gates rebuilt)
-     - 5,406
+   * - Setup, slew and fanout repair (3,531 in timing-driven placement, 358 at
+       placement, 713 after the tree, 680 gates rebuilt)
+     - 5,282
    * - Port buffers
-     - 311
+     - 309
    * - Tie cells (209 shared on SRAM bus pins, 88 on single-bit SRAM pins,
-       518 on standard cells, mostly reset pins of flops without a reset,
+       513 on standard cells, mostly reset pins of flops without a reset,
        2 on ports)
-     - 817
+     - 812
    * - Antenna diodes
-     - 40
+     - 6
    * - SRAMs
      - 8
    * - Total
-     - 41,058
+     - 39,892
 
 Liberty's fanout limit of 8 holds on signals as on clocks, and the
 floorplan's 584 signal nets with more loads need at least 3,594 buffers
 (``scan_en`` alone 955). ``scan_en`` and the reset nets are built as
 balanced trees on the placement, and the other nets are buffered by the
-timing-driven placement. A tie cell drives up to 8 constant SRAM bus pins
+timing-driven placement. Hold is repaired to 0.05 ns ahead of routing and to
+0.08 ns by the timing ECO on the extracted wires, and nothing is repaired at
+global route. A tie cell drives up to 8 constant SRAM bus pins
 within 60 um. The tie cells that every flop without a reset needs (the kit
 has no scan flop without one), the hold buffers into the SRAMs and the
 buffers on data nets make up most of the difference to the plan. The

@@ -174,3 +174,176 @@ ECO now repairs setup up to 0.6 ns on the extracted wires
 (``ECO_SETUP_MARGIN``). On R7 it resized ten cells and added two, and
 sign-off's slack run gave +0.599 ns (run T5, ``signoff run ... --only
 slack,electrical``), with hold +0.051 ns at the fast corner.
+
+Cell recovery
+-------------
+
+The three causes named by the release 1.0 review (one tie cell for each
+constant SRAM pin, a closing repair at global route that changed cells on
+paths that met, and ``scan_en`` and the reset nets built as chains) were
+fixed on release 1.0's floorplan first, in trials Q1 to Q5 and run Q6
+(``runs/cells_q6.rst``). Q6 placed 41,050 standard cells. With the new
+floorplan and tree the same flow placed 40,378 (R7 with the cell recovery
+merged, commit 673a175 on the branch of this release).
+
+The rest came from where the flow repairs before routing. Both repairs ahead
+of detailed routing work on estimated wires, and the timing ECO repairs the
+routed layout again on sign-off's extraction:
+
+- At global route the hold repair padded 130 ends with a margin of 0.1 ns,
+  where the extracted layout needed 24, and 234 buffers of the design repair
+  split nets that met every limit.
+- After the tree the hold repair to 0.1 ns put in 721 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change against the flow of 40,378 cells
+     - Standard cells
+     - Hold buffers (tree / route / ECO)
+     - ECO setup, hold fast (ns)
+     - Kept
+   * - Q7
+     - hold margin 0.05 ns ahead of routing, on the flow of commit d5aefc9
+       (40,668 cells)
+     - 40,685
+     - 502 / 448 / 29
+     - +0.602, +0.051
+     - no: the repair at global route made up the difference
+   * - Q8
+     - no buffer on output ports
+     - 39,977
+     - 669 / 277 / 1
+     - +0.604, +0.051
+     - no: sign-off asks for a buffer at each port that switches
+   * - Q9
+     - no repair at global route
+     - 40,034
+     - 721 / 0 / 24
+     - +0.756, +0.051
+     - yes
+   * - Q10
+     - Q9 and hold margin 0.05 ns ahead of routing
+     - 39,852
+     - 437 / 0 / 125
+     - +0.625, +0.051
+     - yes, run R8
+
+R8 places the flow of Q10 to GDS. Its cell breakdown, by class against R6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - R6
+     - R8
+   * - Logic from synthesis
+     - 30,238
+     - 29,991
+   * - Clock gates, controllers and test mux
+     - 27
+     - 27
+   * - Clock-tree cells
+     - 1,739
+     - 1,392
+   * - Hold buffers
+     - 1,141
+     - 594
+   * - Balanced trees of ``scan_en`` and the reset nets
+     - 0
+     - 1,471
+   * - Buffers of the timing-driven placement
+     - 5,336
+     - 3,531
+   * - Other setup, slew and fanout repair
+     - 2,619
+     - 1,751
+   * - Port buffers
+     - 311
+     - 309
+   * - Tie cells
+     - 2,126
+     - 812
+   * - Antenna diodes
+     - 40
+     - 6
+   * - Standard cells
+     - 43,577
+     - 39,884
+
+``scan_en`` now reaches its 6,712 loads through 963 buffers and inverters at
+most 6 deep (R6: 1,442 cells, 22 deep), and its fall reaches the last load
+3.1 ns after the port in ``capture`` at the slow corner.
+
+The ECO on R8 first repaired hold to 0.05 ns. Its own report then read
++0.051 ns at the fast corner, but sign-off's slack run on that layout (T6)
+read +0.030 ns on ``u_tx.ring_wr_data[56]`` into ``u_replay.u_word1``, whose
+two new hold buffers had been timed on estimated wires. The ECO now repairs
+hold to 0.08 ns (``ECO_HOLD_MARGIN``), which added 32 cells, and sign-off's
+slack run (T7) reads +0.061 ns in every mode.
+
+Timing and clocks of R8
+-----------------------
+
+Sign-off slack and electrical checks (T7, ``signoff run ... --only
+slack,electrical``) passed, 57 and 28 items:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C   0.62595 ns, u_replay.nak_slot[2]$_DFF_PP0_/Q to u_replay.nak_elapsed[13]$_DFF_PP0_/D
+   setup/shift/slow_1p08V_125C  2.1894 ns, tx_rst_n to u_replay_gate.u_gate.u_cell/GATE
+   hold/func/fast_1p32V_m40C    0.060575 ns, u_rx.rx_word_wr_data[28]$_DFF_PP0_/Q to u_reorder.u_word0.u_mem/A_DIN[28]
+   hold/shift/fast_1p32V_m40C   0.060566 ns, u_rx.rx_word_wr_data[28]$_DFF_PP0_/Q to u_reorder.u_word0.u_mem/A_DIN[28]
+
+``make clock-check`` on R8 with sign-off's extraction, slow corner:
+
+.. code-block:: text
+
+   clock      sinks  flops macros   min ns   max ns  mean ns  skew ns  verdict
+   rx_clk      2163   2160      3    1.311    1.401    1.358    0.090  PASS    func
+   tx_clk      4090   4080     10    1.874    2.048    1.935    0.175  PASS    func
+   hclk         457    457      0    1.068    1.109    1.082    0.040  PASS    func
+   scan_clk     457    457      0    2.204    2.244    2.217    0.040  PASS    capture
+   u_rx_occ    2158   2155      3    2.185    2.273    2.232    0.088  PASS    shift
+   u_tx_occ    4085   4075     10    2.155    2.329    2.216    0.175  PASS    shift
+   u_hclk_mux   457    457      0    2.204    2.244    2.217    0.040  PASS    shift
+   scan_clk    6700   6687     13    2.155    2.329    2.222    0.175  PASS    shift
+
+Every pin and mode passes at the three corners. R7, with the same floorplan
+and tree before the cell recovery, reached 1.829 ns on ``tx_clk`` and
+2.142 ns in ``shift``. The cell recovery moved the latest ``tx_clk`` sinks to
+the backchannel input registers (``u_replay.bc_hold``) at 2.048 ns; the tree
+builder balances every sink to them within its 0.15 ns skew limit.
+
+.. image:: placed_domains_r8.png
+   :width: 600
+   :alt: Final layout of R8 by clock domain
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R6 (release 1.0)
+     - R8
+   * - Setup, func and capture, slow (ns)
+     - +0.606
+     - +0.626
+   * - Setup, shift, slow (ns)
+     - +2.134
+     - +2.189
+   * - Hold, fast (ns)
+     - +0.045 shift, +0.055 func and capture
+     - +0.061 in every mode
+   * - Insertion, slow: rx / tx / hclk (ns)
+     - 1.920 / 2.453 / 1.414
+     - 1.401 / 2.048 / 1.109
+   * - Insertion from scan_clk, slow: shift / capture (ns)
+     - 2.884 / 2.767
+     - 2.329 / 2.244
+   * - Skew, slow: rx / tx / hclk / shift (ns)
+     - 0.106 / 0.203 / 0.040 / 0.203
+     - 0.090 / 0.175 / 0.040 / 0.175
+   * - Standard cells
+     - 43,577
+     - 39,884

@@ -165,7 +165,7 @@ specification's uncertainty, scan flops and clock gates in, ideal clocks.
      - 0
      - 761,016 cells (55.5%)
      - 43,585
-   * - P7
+   * - Q1
      - 55eb967
      - global and detailed route
      - +0.648 (global route)
@@ -175,7 +175,7 @@ specification's uncertainty, scan flops and clock gates in, ideal clocks.
      - 0
      - 745,639 cells
      - 41,324
-   * - P8
+   * - Q2
      - 4bec2ed
      - global and detailed route
      - +0.648 (global route)
@@ -185,7 +185,7 @@ specification's uncertainty, scan flops and clock gates in, ideal clocks.
      - 0
      - 746,428 cells
      - 41,327
-   * - P9
+   * - Q3
      - d5aefc9
      - GDS with ECO
      - +0.674 (ECO)
@@ -195,7 +195,7 @@ specification's uncertainty, scan flops and clock gates in, ideal clocks.
      - 0
      - 745,686 cells
      - 41,001
-   * - P10
+   * - Q4
      - d5aefc9, trees on all nets over the limit
      - global and detailed route
      - +0.650 (global route)
@@ -205,7 +205,7 @@ specification's uncertainty, scan flops and clock gates in, ideal clocks.
      - 0
      - 756,190 cells
      - 40,729
-   * - R7
+   * - Q6
      - 673a175
      - GDS with ECO, sign-off slack and electrical
      - +0.688 (slack)
@@ -215,15 +215,119 @@ specification's uncertainty, scan flops and clock gates in, ideal clocks.
      - 0 (router)
      - 747,950 cells
      - 41,058
+   * - P7
+     - release 1.0 floorplan, 400 um repeaters (not committed)
+     - clock tree
+     - +0.621 (tree)
+     - 0.00
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - P8
+     - column at 0.21, 151 um repeaters (not committed)
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - P9
+     - column at 0.21, 400 um repeaters (not committed)
+     - clock tree
+     - +0.624 (tree)
+     - 0.00
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - P10
+     - c3b9ebd
+     - clock tree
+     - +0.660 (tree)
+     - 0.00
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R7
+     - 44306d2
+     - GDS with ECO, timing run T5
+     - +0.599 (T5)
+     - 0.00
+     - +0.051 (T5)
+     - 0
+     - 0
+     - -
+     - -
+   * - Q7
+     - d5aefc9 on the new floorplan, hold margin 0.05
+     - GDS with ECO
+     - +0.602 (ECO)
+     - 0.00
+     - +0.051 (ECO)
+     - 0
+     - 0
+     - 742,638 cells
+     - 40,685
+   * - Q8
+     - 673a175 on the new floorplan, no output buffers
+     - GDS with ECO
+     - +0.604 (ECO)
+     - 0.00
+     - +0.051 (ECO)
+     - 0
+     - 0
+     - 737,679 cells
+     - 39,977
+   * - Q9
+     - 673a175 on the new floorplan, no repair at global route
+     - GDS with ECO
+     - +0.756 (ECO)
+     - 0.00
+     - +0.051 (ECO)
+     - 0
+     - 0
+     - 736,594 cells
+     - 40,034
+   * - Q10
+     - 6c01fce
+     - GDS with ECO, timing run T6
+     - +0.626 (T6)
+     - 0.00
+     - +0.030 (T6)
+     - 0
+     - 0
+     - 734,674 cells
+     - 39,852
+   * - R8
+     - release 1.1 flow
+     - GDS with ECO, timing run T7
+     - +0.626 (T7)
+     - 0.00
+     - +0.061 (T7)
+     - 0
+     - 0
+     - 735,707 cells
+     - 39,884
 
 Rows R1 to R6 are sign-off figures (S and T runs) on the routed layout, with propagated
 clocks and extracted parasitics, over every mode and both corners.
-R7's slack and hold come from sign-off's slack check alone. P7 to P10 are trials
+Q6's slack and hold come from sign-off's slack check alone. Q1 to Q4 are trials
 of the cell recovery, with the setup slack of the repair at global route or of
-the timing ECO's report on sign-off's extraction.
+the timing ECO's report on sign-off's extraction. P7 to P10 are floorplan and
+clock-tree trials judged after the tree, with the setup slack of the repair
+after the tree. R7, Q10 and R8 carry sign-off's slack check (T5 to T7); Q7 to
+Q9 the timing ECO's report.
 
 Records: ``trial_synthesis.rst`` (S96, S64), ``placement.rst`` (P1, P2),
 ``route_r1.rst`` (R1, S1), ``route_r3.rst`` (R2, S2, C1, C2, R3, S3),
 ``closure_r5.rst`` (T1 to T4, R4 to R6, P4 to P6), ``release.rst`` (S6, S7, S8),
-``cells_r7.rst`` (P7 to P11, R7),
+``cells_q6.rst`` (Q1 to Q5, Q6), ``closure_r8.rst`` (P7 to P10, R7, Q7 to Q10,
+R8, T5 to T7),
 ``mutants.rst``.

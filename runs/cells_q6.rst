@@ -1,4 +1,4 @@
-Cell recovery: trials P7 to P11 and run R7
+Cell recovery: trials Q1 to Q5 and run Q6
 ==========================================
 
 Run R6 placed 43,577 standard cells against the plan's 31,000, about 31,200
@@ -6,13 +6,13 @@ of them logic. The aim of this work was at most 40,000 as placed, with no
 RTL change and with setup and hold still closing. Three causes were found in
 R6's logs and its cell breakdown. Each was fixed where it arises, judged on
 the trials below at placement, after the tree and at global route, and then
-routed. Run R7 is the full flow of commit 673a175 to GDS with the timing
+routed. Run Q6 is the full flow of commit 673a175 to GDS with the timing
 ECO. It places 41,050 standard cells, so the aim is missed by 1,050 (see
 What limits the count).
 
-Trials P7 to P11 ran ``make route`` at four threads from the build of R6,
+Trials Q1 to Q5 ran ``make route`` at four threads from the build of R6,
 so that each stage ran again from the first one whose inputs had changed.
-R7 is P11 finished with the ECO (``make gds``). The sign-off extraction that
+Q6 is Q5 finished with the ECO (``make gds``). The sign-off extraction that
 the ECO reads was run by hand at four threads with the same command as the
 flow's rule.
 
@@ -53,7 +53,7 @@ and ``*_DLY``) and the two constant output ports keep a tie each, since a
 glitch on an enable would change what the SRAM does and the ports have their
 own rule.
 
-In trial P7 the 1,518 bus pins came to share 209 ties. R7 has 817 ties: 209
+In trial Q1 the 1,518 bus pins came to share 209 ties. Q6 has 817 ties: 209
 on SRAM bus pins, 88 on single-bit SRAM pins, 518 on 3,092 pins of standard
 cells (merged by the repair, as before) and 2 on ports.
 
@@ -74,8 +74,8 @@ Fix
 A setting of the router in the tool include keeps that repair to the cells
 of failing paths, and ``flow/global_route.tcl`` passes it to the repair of
 that stage alone. The repair after the clock tree keeps its form, because it
-removes more buffers than it inserts (924 against 608 in R7). In P8 the
-repair at global route changed no cell, where P7's had resized 313.
+removes more buffers than it inserts (924 against 608 in Q6). In Q2 the
+repair at global route changed no cell, where Q1's had resized 313.
 
 Design repair at global route
 -----------------------------
@@ -95,7 +95,7 @@ at the fast corner) and no capacitance or fanout violation.
 
 The flow has no setting that drops these alone. A trial with the router's
 cures for switching neighbours turned off inserted 1,055 buffers instead, so
-the repair stays as it is. In R7 it inserted 248 buffers.
+the repair stays as it is. In Q6 it inserted 248 buffers.
 
 High-fanout test and reset nets
 -------------------------------
@@ -131,23 +131,23 @@ repair drove through an odd number of inverters get an inverter of their own
 at the top. The levels take ``sg13g2_buf_2``, ``buf_4`` and ``buf_8``, and the
 trees and their nets are dont_touch.
 
-Six nets qualify in R7: ``scan_en`` behind its port buffer, the reset nets
+Six nets qualify in Q6: ``scan_en`` behind its port buffer, the reset nets
 of the two link domains (1,997 and 1,164 loads, after their test-mode muxes),
 ``hresetn`` behind its port buffer (392 loads) and two nets of 21 loads.
 Their 1,792 repair cells were replaced by 1,471.
 
-Trial P9 built the same trees ahead of the timing-driven placement, held by
+Trial Q3 built the same trees ahead of the timing-driven placement, held by
 dont_touch, and reached 40,993 cells after its ECO. The trees then held
 their loads together by their first rough positions: placed wire rose from
 2.32 m to 2.34 m and routed wire from 3.52 m to 3.55 m, and the clock check
-put tx_clk's latest sink at 2.635 ns with sign-off's extraction. P11 builds
+put tx_clk's latest sink at 2.635 ns with sign-off's extraction. Q5 builds
 them after that placement. Its routed wire is 3.52 m, as in R6, at 57 more
 cells.
 
 Other high-fanout nets were tried twice and not kept:
 
-- P10 built all 600 signal nets over the limit as trees ahead of the
-  placement. It saved 266 cells against P9 but took 4.5% more routed wire
+- Q4 built all 600 signal nets over the limit as trees ahead of the
+  placement. It saved 266 cells against Q3 but took 4.5% more routed wire
   (3.71 m) and 159 more hold buffers.
 - Rebuilding the other nets on the final placement, as for the test nets,
   left a setup slack of -1.84 ns before repair (+0.67 ns before the
@@ -164,7 +164,7 @@ layout):
 
    * - Figure
      - R6
-     - R7
+     - Q6
    * - Buffers and inverters from the port to the 6,712 loads
      - 1,442
      - 962
@@ -184,7 +184,7 @@ layout):
 Result
 ------
 
-``make cell-breakdown`` on R6 and R7, standard cells and macros, fill left
+``make cell-breakdown`` on R6 and Q6, standard cells and macros, fill left
 out:
 
 .. list-table::
@@ -192,7 +192,7 @@ out:
 
    * - Class
      - R6
-     - R7
+     - Q6
    * - Logic from synthesis
      - 30,238
      - 30,247
@@ -258,7 +258,7 @@ estimated parasitics, the repair tables after the tree and at global route):
      - 752, 384
      - 3.518
      - 43,572
-   * - P7
+   * - Q1
      - shared ties
      - +0.67
      - +0.665
@@ -266,7 +266,7 @@ estimated parasitics, the repair tables after the tree and at global route):
      - 638, 194
      - 3.465
      - 41,316
-   * - P8
+   * - Q2
      - and setup repair on global routes
      - +0.67
      - +0.665
@@ -274,7 +274,7 @@ estimated parasitics, the repair tables after the tree and at global route):
      - 638, 194
      - 3.465
      - 41,319
-   * - P9
+   * - Q3
      - and test trees ahead of placement
      - +0.67
      - +0.633
@@ -282,7 +282,7 @@ estimated parasitics, the repair tables after the tree and at global route):
      - 820, 334
      - 3.551
      - 40,987
-   * - P10
+   * - Q4
      - trees on all 600 nets (not kept)
      - +0.69
      - +0.633
@@ -290,7 +290,7 @@ estimated parasitics, the repair tables after the tree and at global route):
      - 975, 338
      - 3.709
      - 40,721
-   * - P11 (R7)
+   * - Q5 (Q6)
      - test trees on the final placement
      - +0.67
      - +0.645
@@ -311,9 +311,9 @@ The ECO's own report (flow constraints on sign-off's extraction):
 .. code-block:: text
 
    R6  ECO after: setup 0.6056 ns (slow), hold 0.0523 ns (fast), hold 0.2060 ns (slow)
-   R7  ECO after: setup 0.6832 ns (slow), hold 0.0529 ns (fast), hold 0.1814 ns (slow)
+   Q6  ECO after: setup 0.6832 ns (slow), hold 0.0529 ns (fast), hold 0.1814 ns (slow)
 
-``signoff run signoff/dunmore_rpt.toml --only slack,electrical`` on R7
+``signoff run signoff/dunmore_rpt.toml --only slack,electrical`` on Q6
 passed both checks, 57 and 28 items:
 
 .. list-table::
@@ -321,7 +321,7 @@ passed both checks, 57 and 28 items:
 
    * - Figure
      - S6 on R6
-     - R7
+     - Q6
    * - Setup, func and capture, slow
      - +0.606 ns
      - +0.688 ns
@@ -346,7 +346,7 @@ layout (R6 as run in S6):
 
    * - Clock
      - R6 insertion / skew (ns)
-     - R7 insertion / skew (ns)
+     - Q6 insertion / skew (ns)
    * - rx_clk
      - 1.920 / 0.106
      - 1.772 / 0.086
@@ -365,7 +365,7 @@ Every run of the check passed, in every mode at the three corners.
 What limits the count
 ---------------------
 
-R7 is 1,050 cells over 40,000. Of its 41,050 cells, 30,247 are logic and 27
+Q6 is 1,050 cells over 40,000. Of its 41,050 cells, 30,247 are logic and 27
 are clock gates and controllers, which leaves 10,776 for trees, repair,
 hold, ties and ports. The floorplan's nets over the fanout limit need at
 least 3,594 buffers, and the fanout trees keep within 1% of that floor for
@@ -378,7 +378,7 @@ their own nets. The largest classes beyond it are:
   ahead of the ECO.
 
 A hold margin of 0.05 ns in place of 0.1 ns, tried on the tree stage of
-R7's placement alone, put in 544 hold buffers after the tree against 711,
+Q6's placement alone, put in 544 hold buffers after the tree against 711,
 and would leave more to the ECO. Not tried: sharing the ties of standard
 cells beyond the repair's own merge (518 ties for 3,092 pins, where 387
 would do), skipping the design repair at global route, whose buffers mostly
@@ -388,14 +388,14 @@ to a few hundred cells, short of the 1,050.
 Not run and weaknesses
 ----------------------
 
-- Only the slack and electrical checks of sign-off were run on R7. Of the
+- Only the slack and electrical checks of sign-off were run on Q6. Of the
   project's scripts the clock check, the cell breakdown, the layout plan
   check, and the scan-shift, four-state reset and gating checks on the final
   netlist were run and passed (8 chains shift at their listed lengths, 9
   outputs known after reset, 94.0% of flops gated). The hand-off views, the
   rest of sign-off (equivalence, DRC, LVS, IR drop and power among them) and
   the power scripts were not run on it.
-- tx_clk keeps 0.126 ns of insertion margin on R7 against R6's 0.247 ns,
+- tx_clk keeps 0.126 ns of insertion margin on Q6 against R6's 0.247 ns,
   and the shift trees start 0.6 ns later from the ``scan_clk`` pin. Ahead of
   routing the tree builder's own figure for tx_clk moved by up to 0.17 ns
   between two runs of the same placement, so neither change is put down to
@@ -404,7 +404,7 @@ Not run and weaknesses
   enable behind the inverted branch, +0.138 ns against R6's +0.147 ns.
 - One shared tie net on ``u_reorder.u_word0``, whose pins lie 0.5 um apart
   in the busy reorder channel, kept the detailed router searching for about a
-  minute in P7 before it closed. Routing took 73 s against R6's 11 s and
+  minute in Q1 before it closed. Routing took 73 s against R6's 11 s and
   ended with no violation in every trial.
 - Shared ties stand up to about 100 um from their farthest pin. The
   repair's own rule for block pins would keep one tie a pin, and a tie net
