@@ -25,7 +25,10 @@ export SKIP_REPORT_METRICS = 1
 
 # TIMING
 export CORNERS = slow fast
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is repaired to 0.05 ns ahead of routing, on estimated wires, and the timing ECO repairs it
+# again on the routed layout's extracted wires. With 0.1 ns here the flow put in 854 hold buffers,
+# where 437 and the ECO's 125 served.
+export HOLD_SLACK_MARGIN = 0.05
 
 # FLOORPLAN
 # The outline is fixed at RTL freeze, where it was derived from the netlist at 53% utilization and an
@@ -36,6 +39,8 @@ export FLOORPLAN_UTILIZATION = 0.53
 export FLOORPLAN_ASPECT = 1.5
 export MACRO_HALO = 40
 export MACRO_CHANNEL = 150
+export REORDER_X_FRACTION = 0.27
+export EAST_PIN_RISE = 150
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_area.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
@@ -55,6 +60,20 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
+# Ahead of the placement repair, scan_en and the reset nets are built as balanced trees and the SRAM
+# pins share ties, both within Liberty's default fanout limit. The tree levels take these cells from
+# the loads up, the last one for every level above.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export FANOUT_LIMIT = 8
+export FANOUT_TREE_PINS = SCE RESET_B SET_B
+export FANOUT_TREE_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export FANOUT_TREE_INVERTER = sg13g2_inv_2
+# Constant bus pins of an SRAM share a tie within 60 um, about three of its 17.7 um bit columns. With
+# the 40 um halo between tie and pins such a net stays near 0.1 pF, against the tie's limit of 0.3 pF.
+# Neither the kit nor the SRAM datasheet, LEF or Liberty asks for a tie for each pin. Enables, clocks
+# and DLY keep a tie each, because a glitch there would change what the SRAM does.
+export TIE_MAX_FANOUT = $(FANOUT_LIMIT)
+export TIE_SHARE_SPAN = 60
 
 # CLOCK TREE
 # Port budgets follow the tree, so the constraints are read again once it is built.
@@ -62,7 +81,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Repeaters on the way to far sinks stand up to 400 um apart. A 400 um wire on Metal3 to Metal5 adds
+# a few picoseconds, while each stage costs 50 to 60 ps, so the tool's shortest spacing of 40 rows
+# made every trunk 0.5 ns per mm and put 18 to 27 inverters ahead of the far sinks.
+export CTS_BUF_DISTANCE = 400
 # The builder spends all the skew that it is allowed, and repair later spends what is left on data
 # paths. At 0.6 ns the link clocks came out at 0.53 and 0.61 ns of skew after routing, so the
 # limit lies well inside the specification's 0.6 ns, leaving room for routing and the SRAM lead.
@@ -82,6 +104,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# No repair at global route. On global routes it padded hold at 130 ends, where the extracted layout
+# needed 24, and most of its 234 design-repair buffers split nets that met every limit. The timing
+# ECO repairs slew, capacitance, fanout, setup and hold on the extracted wires instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 
 # FINISH
