@@ -364,8 +364,8 @@ that cover the whole block. The SRAM array supply (``VDDARRAY!``) is tied to
 VDD inside. The block uses Metal1 to Metal5 for signals and Metal5, TopMetal1
 and TopMetal2 for its grid, so chip routes should go around it.
 
-Static IR drop inside the block is 0.478% (5.7 mV) per rail at the workload's
-power (sign-off run S6). It is measured with the ideal supply applied 1 um inside both ends of
+Static IR drop inside the block is at most 0.452% (5.4 mV) per rail at the
+workload's power (sign-off run S9 on R8). It is measured with the ideal supply applied 1 um inside both ends of
 every TopMetal2 strap (36 feed points a rail, ``make feed-points``), where a
 chip grid that routes around the block reaches it, so the chip must join each
 strap at both the west and the east edge. Drops at successive levels add.

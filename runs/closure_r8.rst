@@ -347,3 +347,57 @@ builder balances every sink to them within its 0.15 ns skew limit.
    * - Standard cells
      - 43,577
      - 39,884
+
+Sign-off and power
+------------------
+
+Sign-off run S9 (``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+commit 1efb7cb) rebuilt R8 and ended in SIGNOFF PASS, with every own script
+passing (``runs/release.rst``).
+
+Workload power, typical corner, the sustained run on the final netlist with
+its SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R6 (S6)
+     - R8 (S9)
+     - Change
+   * - Sign-off power (mW)
+     - 68.35
+     - 66.84
+     - -1.51
+   * - Standard-cell power, ``make power-result`` (mW)
+     - 54.578
+     - 52.802
+     - -1.776
+   * - of which switching, nets and pins (mW)
+     - 16.732
+     - 15.508
+     - -1.224
+   * - of which internal, cells (mW)
+     - 37.837
+     - 37.285
+     - -0.552
+   * - Clock network (mW)
+     - 14.578
+     - 12.995
+     - -1.583
+   * - Routed wire, sign-off (m)
+     - 2.683
+     - 2.611
+     - -2.7%
+   * - Idle standard-cell power (mW)
+     - 3.999
+     - 3.654
+     - -0.345
+
+Of the 1.776 mW saved in the standard cells, 1.224 mW (69%) is switching
+power of nets and pins, from the shorter wires and the fewer loads of the
+clock trees and buffer chains, and 0.552 mW (31%) internal power of the
+removed cells. Most of both is in the clock network (1.583 mW), whose trees
+lost 347 cells and most of their trunk repeaters. Macro power is unchanged
+(28.540 mW). The split is read from the power reports' switching and
+internal columns; it does not separate a net's wire from its pin loads.

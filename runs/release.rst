@@ -1,3 +1,92 @@
+Release 1.1: sign-off runs S9 and S10
+=====================================
+
+Release 1.1 is commit 1efb7cb (RTL of commit 9a182bb, unchanged). Sign-off run
+S9 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of that
+commit, with the locked limits beside it: synthesis, the flow to GDS with its
+timing ECO (run R8), the hand-off views, the sign-off command at eight
+threads, then the project's own scripts. It took 70 minutes on this machine,
+48 of them in the sign-off command, whose DRC check ran longest. Its layout equals R8's (the same ECO report,
+39,884 standard cells). The figures that it recorded are
+``runs/signoff.csv``.
+
+Closing lines of the sign-off command in S9:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 15 s
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  bench        17 of 17 items passed, 75 s
+   PASS  placement    3 of 3 items passed, 171 s
+   PASS  crossings    19 of 19 items passed, 195 s
+   PASS  antenna      1 of 1 items passed, 219 s
+   PASS  equiv        6 of 6 items passed, 222 s
+   PASS  grid         7 of 7 items passed, 243 s
+   PASS  parasitics   3 of 3 items passed, 260 s
+   PASS  electrical   28 of 28 items passed, 264 s
+   PASS  corners      15 of 15 items passed, 266 s
+   PASS  slack        57 of 57 items passed, 266 s
+   PASS  coverage     3 of 3 items passed, 342 s
+   PASS  clocks       27 of 27 items passed, 643 s
+   PASS  constrained  26 of 26 items passed, 644 s
+   PASS  exceptions   3 of 3 items passed, 645 s
+   PASS  power        5 of 5 items passed, 647 s
+   PASS  sdc          34 of 34 items passed, 650 s
+   PASS  gatesim      24 of 24 items passed, 652 s
+   PASS  macros       19 of 19 items passed, 780 s
+   PASS  routing      6 of 6 items passed, 810 s
+   PASS  ir           2 of 2 items passed, 856 s
+   PASS  mutants      2 of 2 items passed, 985 s
+   PASS  rtl          7 of 7 items passed, 1029 s
+   PASS  lvs          13 of 13 items passed, 1174 s
+   PASS  drc          3 of 3 items passed, 2851 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dunmore_rpt: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The command's notes in S9, as in S6: the RTL check compares with
+``scan_en`` at 0 and leaves ``scan_out`` out, and 68 of its 22,293 compare
+points rest on 20,000 random cycles instead of a proof; LVS and DRC take the
+SRAMs as black boxes; DRC does not check density.
+
+The project's own scripts in S9, on the final netlist and layout, with the
+hand-off SPEF of each corner where they time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - Clock controller (``make occ-check``, ``make occ-result``)
+     - PASS, 14 captures, every pulse 4.167 ns high, shortest wait from
+       ``scan_en``'s fall 25.009 ns against 22.299 ns
+   * - Four-state reset, RTL and final netlist
+     - PASS, 9 outputs known after reset
+   * - Scan shift, final netlist
+     - PASS, 8 chains, 6,687 flops
+   * - Gating
+     - PASS, 94.0% of flops behind clock gates
+   * - Clock, every clock pin in func, capture and shift, three corners
+     - PASS; slow corner rx_clk 1.401 / 0.090, tx_clk 2.048 / 0.175, hclk
+       1.109 / 0.040 ns (insertion / skew); scan_clk 2.244 / 0.040 ns in
+       capture and 2.329 / 0.175 ns in shift
+   * - ``scan_en`` in capture, slow corner
+     - 963 buffers and inverters at most 6 deep, fall at the last load
+       3.109 ns against 8.333 ns
+   * - Cell breakdown
+     - PASS, 39,892 cells with the SRAMs, every cell in a class
+   * - Idle power, typical corner, final netlist with its SPEF
+     - PASS, idle 3.654 mW against 52.802 mW of standard-cell power, 6.92%
+
+The clock-controller and idle-power result documents were written by this
+run.
+
 Release 1.0: sign-off runs S6 and S7
 ====================================
 

@@ -2,16 +2,16 @@ name,figure,value
 dunmore_rpt,bench_ack_turnaround_cycles,5
 dunmore_rpt,bench_forward_gbps,7.6803
 dunmore_rpt,bench_resend_start_cycles,8
-dunmore_rpt,cell_area_um2,761016
+dunmore_rpt,cell_area_um2,735707
 dunmore_rpt,core_area_um2,2.80919e+06
 dunmore_rpt,die_area_um2,2.88379e+06
-dunmore_rpt,excepted_endpoints,42986
+dunmore_rpt,excepted_endpoints,42996
 dunmore_rpt,exceptions,39
-dunmore_rpt,hold_slack_ns,0.045073
+dunmore_rpt,hold_slack_ns,0.060566
 dunmore_rpt,max_delays_ns,8.333
 dunmore_rpt,period_ns,8.333
-dunmore_rpt,power_mw,68.3458
-dunmore_rpt,setup_slack_ns,0.606019
+dunmore_rpt,power_mw,66.8358
+dunmore_rpt,setup_slack_ns,0.625954
 dunmore_rpt,synth_cells,33878
-dunmore_rpt,timed_endpoints,66157
-dunmore_rpt,wire_length_um,2.68305e+06
+dunmore_rpt,timed_endpoints,66162
+dunmore_rpt,wire_length_um,2.61072e+06
