@@ -87,6 +87,20 @@ hand-off SPEF of each corner where they time:
 The clock-controller and idle-power result documents were written by this
 run.
 
+S10 is ``signoff run signoff/dunmore_rpt.toml -j 8 --release`` on S9's build,
+in the same clone. It took 21 minutes and ended in SIGNOFF PASS with 30
+checks passed, its record check among them (18 of 18 figures within 2% of
+``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1242 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dunmore_rpt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+S9's DRC check carried no such note and took 2,851 s against 1,242 s.
+
 Release 1.0: sign-off runs S6 and S7
 ====================================
 

@@ -307,7 +307,7 @@ specification's uncertainty, scan flops and clock gates in, ideal clocks.
      - 39,852
    * - R8
      - 1efb7cb (release 1.1)
-     - GDS with ECO, timing run T7, sign-off run S9
+     - GDS with ECO, timing run T7, sign-off runs S9 and S10
      - +0.626 (S9)
      - 0.00
      - +0.061 (S9)
@@ -329,5 +329,5 @@ Records: ``trial_synthesis.rst`` (S96, S64), ``placement.rst`` (P1, P2),
 ``route_r1.rst`` (R1, S1), ``route_r3.rst`` (R2, S2, C1, C2, R3, S3),
 ``closure_r5.rst`` (T1 to T4, R4 to R6, P4 to P6), ``release.rst`` (S6, S7, S8),
 ``cells_q6.rst`` (Q1 to Q5, Q6), ``closure_r8.rst`` (P7 to P10, R7, Q7 to Q10,
-R8, T5 to T7), ``release.rst`` (S9),
+R8, T5 to T7), ``release.rst`` (S9, S10),
 ``mutants.rst``.
