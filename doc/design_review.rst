@@ -10,7 +10,9 @@ release 1.1 were reviewed the same way, by a reviewer who had no part in them
 and was given only the requirements and the plan (L1 to L4). The 135 MHz
 speed grade of release 1.2, with its early SRAM read clocks, was reviewed in
 the same way (H1 to H5), and so was the floorplan of the compact derivative of
-release 1.3 (D1 to D6), before its layout was judged. Each fix is now in the specification, in the
+release 1.3 (D1 to D6), before its layout was judged. The entry clock gates of
+release 1.4, a change of the clock structure for power, were reviewed in the
+same way before the RTL changed (K1 to K7). Each fix is now in the specification, in the
 integration notes or in *Dunmore-RPT interface*.
 
 A serious finding loses or corrupts data, hangs the link or misses a
@@ -370,3 +372,71 @@ that covers the case. Results are kept in ``runs/``.
        Compact regions, pins and clock trees.
      - ``scripts/floorplan_figures.py`` on CD2; ``make clock-check
        DERIVATIVE=compact`` in ``shift``
+   * - K1
+     - The entry gates add a gate level of about 0.3 ns. If it only adds to
+       the gated branches, the 135 MHz grade's ``tx_clk`` spread (0.35 ns of
+       SRAM read lead and 0.17 ns of flop spread) reaches 0.82 ns in
+       ``func``, and ``shift`` about 0.75 ns, against the skew limit of
+       0.6 ns. If the tree builder balances the domain instead, the
+       ``shift`` budget has no margin left (2.329 + 0.3 = 2.63 ns at
+       120 MHz). The plan gave no step for either.
+     - serious
+     - The tree builder balances each domain with its gated leaves, and the
+       insertion budget has an entry-gate row. On run W1 the domain moved
+       (``shift`` 2.568 ns, skew 0.272 ns at 120 MHz). A buffer of their own
+       for each root gate's entry gates (runs W2, W3) did not lower the latest
+       sink, so the tree is built as in release 1.3. No early schedule was
+       added.
+     - ``make clock-check`` on every configuration in every mode and corner,
+       and sign-off's clock checks; runs W1 to W3 (``runs/closure_power.rst``)
+   * - K2
+     - The plan counted one leaf inverter below each gate, which would clock
+       the entries on the falling edge, and so put the gate's clock pin
+       0.4 ns ahead of its flops instead of about 0.5 ns.
+     - minor
+     - The tree builder puts a buffer or a pair of inverters below each gate,
+       and the plan says so. Enable slack is taken from the layout.
+     - Run W1: the worst entry-gate enable has 1.67 ns at 120 MHz; sign-off's
+       clock-gating checks on every configuration
+   * - K3
+     - Power and idle figures were given for the 120 MHz grade alone. Scaled
+       by the period, the 135 MHz grade's idle power (about 4.1 mW) would
+       exceed the 120 MHz grade's 3.654 mW, which the change cannot lower.
+     - minor
+     - Each configuration's idle power is held to its own release 1.3 figure
+       (3.654, 3.809 and 3.502 mW), and each reports its full-load power
+       before and after.
+     - ``make power-ratio`` on every configuration's final layout
+   * - K4
+     - The estimate used two costs for a gate, a write rate per structure
+       rather than per entry, and a busy output queue, which the sustained run
+       does not have.
+     - minor
+     - One measured gate cost (1.8 uW when closed), write rates per entry,
+       and the output queue's whole 1.34 mW counted as a possible saving.
+     - Run W1: 35.800 mW at full load, against about 36 mW estimated
+   * - K5
+     - Figures that disagree: the class table left out the ``scan_en`` and
+       reset trees, the test-pin section counted twelve clock gates, and
+       older sections of the plan carry small sums that do not add up.
+     - minor
+     - The class table is measured by ``make power-classes`` and the test-pin
+       section counts 152 gates. The older figures are left as they were
+       recorded.
+     - ``make power-classes`` on run S15
+   * - K6
+     - Nothing shows that the function is that of release 1.3. Equivalence
+       compares the netlist with the new RTL, so a slot gate without its
+       resend term would pass every check but the testbench's.
+     - minor
+     - Every testbench run is compared at the block's ports, cycle by cycle,
+       between release 1.3's RTL and the new RTL, at both periods. The
+       four-state wording is corrected.
+     - ``make trace-compare``, and its probe with the resend term removed
+   * - K7
+     - The unshared clock path between gated entries and the flops that read
+       them grows, which adds hold pessimism on the paths of 3,200 flops.
+     - minor
+     - Hold is repaired at both corners as before. The size plan counts the
+       hold buffers of the new layout.
+     - Sign-off hold at the fast corner in every mode; ``make cell-breakdown``

@@ -382,7 +382,9 @@ Each is a scan clock gate (``sg13g2_slgcp_1``) whose test enable is
 ``scan_en``. Its enable register runs on the ungated clock and samples the
 units' request, so a request high in cycle n gives the gated flops an edge at
 the end of cycle n+1. The configuration shadows and counter snapshots in
-``rpt_link_cfg`` sit behind leaf gates that open only when they load.
+``rpt_link_cfg`` sit behind leaf gates that open only when they load, and so
+does each entry of the per-packet tables and the word queues (section Entry
+clock gates).
 
 The rx gate opens on the first non-idle word in the input register. It stays
 open while pause is asserted, while any backchannel word is owed, during the
@@ -447,15 +449,28 @@ of the functional pin and the pulse gate.
    * - Root gate
      - 0.3
      - 0.3
+   * - Entry gate, behind which the tree builder balances the whole domain
+     - 0.3
+     - 0.3
    * - Tree to the farthest sink
      - 1.3
      - 1.3
    * - Margin
-     - 0.4
-     - 0.3
+     - 0.1
+     - 0.0
    * - Total
      - 2.7
      - 2.7
+
+The entry gates of release 1.4 (section Entry clock gates) add a gate level to
+the tables and queues, and the tree builder balances every other sink of the
+domain with them, so the whole domain moves. On the first layout with them
+(run W1, 120 MHz) the latest ``tx_clk`` sink came at 2.163 ns in ``func``
+(release 1.3: 2.048 ns), ``rx_clk`` at 2.059 ns (1.401 ns) and ``scan_clk`` in
+``shift`` at 2.568 ns (2.329 ns). Moving each root gate's entry gates behind a
+buffer of their own (runs W2 and W3) left ``shift`` at 2.574 ns or worse, so
+the tree is built as before. The final figures of each configuration are in
+the README.
 
 The ``hclk`` domain has no controller and no root gate, so in ``capture`` its
 path from ``scan_clk`` (route, test mux, tree) is shorter than the shift row.
@@ -663,9 +678,10 @@ Test pins
 ~~~~~~~~~
 
 ``test_mode`` is static. ``scan_en`` switches between shift and capture, and
-reaches every scan flop's scan enable, the test enables of all twelve clock
-gates (the four root gates and the eight leaf gates of the configuration and
-counter copies) and both clock controllers. It is timed in both test modes:
+reaches every scan flop's scan enable, the test enables of all 152 clock
+gates (the four root gates, the eight leaf gates of the configuration and
+counter copies and the 140 entry gates of section Entry clock gates) and both
+clock controllers. It is timed in both test modes:
 
 .. list-table::
    :header-rows: 1
@@ -1162,6 +1178,236 @@ cell-breakdown DERIVATIVE=compact``), 52 fewer than the 120 MHz grade. It has
 240 more hold buffers (834: 508 after the tree, 326 in its two ECO rounds at
 0.1 ns) and 581 fewer setup, slew and fanout repair cells (6,172), most of
 them gates that the repair after the tree rebuilt (320 against 680).
+
+Power
+-----
+
+Standard-cell power at full load is measured at the typical corner on the
+routed netlist and its parasitics, with the activity of the sustained run
+(``make power-activity``, ``make power-ratio``). In release 1.3 the 120 MHz
+grade drew 52.802 mW in standard cells and 28.540 mW in the SRAMs (sign-off
+run S15, section Result of *Idle-power result*). The target of release 1.4 is
+at most 47.52 mW for that grade, 10% less. Idle power of each configuration
+must stay at or below its release 1.3 figure (3.654 mW at 120 MHz, 3.809 mW at
+135 MHz and 3.502 mW for the compact derivative), and every other target of
+this specification is kept.
+
+Full load in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Standard-cell power at full load by class, run S15
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Class
+     - Cells
+     - mW
+   * - Clock tree to the root gates (controllers, test mux, root gates and the
+       always-on branches' buffers)
+     - 159
+     - 1.661
+   * - Clock tree below the root gates, leaf gates included
+     - 1,250
+     - 11.334
+   * - Flop clock pins (6,697 flops)
+     -
+     - 28.755
+   * - Flop data
+     -
+     - 5.148
+   * - Enable multiplexers found by structure
+     - 274
+     - 0.026
+   * - Data logic
+     - 24,523
+     - 3.555
+   * - Repair and hold buffers, ``scan_en`` and reset trees
+     - 6,666
+     - 2.193
+   * - Port buffers
+     - 309
+     - 0.133
+   * - Total
+     - 39,878
+     - 52.803
+
+The table is written by ``make power-classes`` from the same netlist,
+parasitics and activity as the power check. The flops' clock-pin share is
+measured by a second report on the flops in which every pin but the clock
+holds its value. Most hold logic is mapped into and-or gates that do not read
+their flop's output, so the structural rule finds few enable multiplexers, and
+the rest is counted as data logic. The 135 MHz grade (59.235 mW) and the
+compact derivative (53.015 mW) split in the same proportions.
+
+Flop clock pins and the tree below the root gates take 76% of the figure, and
+the data logic little, because at full load every root gate is open. A flop
+that holds its value still draws about 5.1 uW from its clock pin at 120 MHz, and each leaf
+inverter of the tree (8 flops) about 6.3 uW. The per-packet tables and the
+small word queues hold 3,200 flops and draw 16.4 mW between them, 31% of the
+standard-cell power, although a table entry is written about once in 64
+packets and a queue entry once in four words:
+
+.. list-table:: Tables and queues kept in flops, run S15
+   :header-rows: 1
+   :widths: 34 14 30 12
+
+   * - Registers
+     - Entries x bits
+     - Written at full load
+     - mW
+   * - Replay table (``table_stamp``, ``table_length``)
+     - 64 x 23
+     - once when the packet is sent and once for each resend
+     - 7.523
+   * - Receive list (``entry_slot``, ``entry_words``)
+     - 64 x 15
+     - once when the packet is stored
+     - 4.901
+   * - Reorder release queue (``fifo_data``)
+     - 4 x 64
+     - every fourth cycle
+     - 1.337
+   * - Extractor input queue (``queue_data``)
+     - 4 x 64
+     - every fourth cycle
+     - 1.317
+   * - Extractor output queue (``out_data``)
+     - 4 x 64
+     - every fourth local word
+     - 1.342
+
+The one-bit entries (``nak_pending``, ``entry_dropped`` and the receive
+scoreboard ``stored``) draw 0.99 mW together. A closed gate draws about
+1.8 uW (S15's configuration-copy gates), so a gate per bit would save about
+0.6 mW for 192 more gates, and these bits are also written for many entries at
+once (a sync clears every ``nak_pending`` bit). They stay on the root gates.
+
+Entry clock gates
+~~~~~~~~~~~~~~~~~
+
+Each entry of the five structures above gets a clock gate of its own, 140 in
+all. Every one is an ``rpt_clock_gate`` (``sg13g2_slgcp_1``) on its unit's
+root-gated clock, whose enable is the entry's write condition and whose test
+enable is ``scan_en``. The tree builder drives the flops behind each gate
+through a buffer or a pair of inverters, so that they see the true clock. The
+flops load on every edge that the gate passes,
+so their hold multiplexers go away. The replay table's slot gate opens for a
+new packet or a resend of that slot, and the slot then takes the new stamp and
+length for a new packet, else the resend stamp, while the length keeps its
+multiplexer. The receive list and the reorder queue keep their asynchronous
+resets. The root gates, their enable registers and the always-on flops stay as
+they are, so idle power does not rise.
+
+.. list-table:: Estimated effect at full load, from run S15's figures
+   :header-rows: 1
+   :widths: 56 22
+
+   * - Item
+     - mW
+   * - Replay table and receive list clock pins (2,432 flops, each entry
+       written about once in 64 packets)
+     - -12.4
+   * - Queue clock pins (768 flops, an entry written every fourth word,
+       the output queue only for local packets)
+     - -3.0 to -4.0
+   * - Leaf cells below the new gates (about 416)
+     - -2.2
+   * - 140 gates clocked every cycle, mostly closed (1.8 uW each)
+     - +0.3
+   * - Total
+     - about -17
+
+The estimate puts full load at about 36 mW (-32%), and the idle ratio at about
+10% of it against the limit of 15%, since idle power stays where it is. The
+share of flops behind functional clock gates does not change (94%), because
+every new gate sits behind a root gate.
+
+What the change costs:
+
+- Cells and area. The 140 gates add 4,318 um2 (30.84 um2 each). About 1,700
+  hold multiplexers of the receive list and the queues go away, and the
+  replay stamps' three-way multiplexers become two-way, so cell count and
+  area should fall. The size plan is updated from the first layout.
+- Insertion and skew. A gate level costs about 0.3 ns at the slow corner, and
+  the tree builder balances the gated leaves with the rest of their domain
+  within its 0.15 ns bound. Release 1.3's latest ``scan_clk`` sink in
+  ``shift`` was at 2.329 ns (120 MHz), so the margin to 2.7 ns can fall to
+  about 0.1 ns if the whole domain moves. The farthest ``tx_clk`` sinks are
+  the transmit error counters beside the register port, not behind a new gate,
+  so we expect the gated leaves to be balanced by driving their gates earlier
+  rather than by delaying the domain. The clock check decides it on the
+  first layout.
+- Enable timing. A gate's clock pin is reached about one gate and two leaf
+  levels (about 0.5 ns) ahead of the flops it feeds, and the latch needs its
+  enable before the rising edge. The slowest enable is the replay slot's,
+  through ``start_read``, whose hold-off compare ends at the table in S15 at
+  7.76 ns with 1.62 ns to spare at 120 MHz (about 0.7 ns at 135 MHz). Of
+  that arrival, 1.6 ns are buffers that fan the slot select out to 23
+  multiplexers, and the enable now drives one gate pin. The receive list's
+  enable had 2.02 ns and the queues' at least 2.76 ns.
+- ``scan_en``. Its balanced tree gains 140 loads. In ``shift`` every new gate
+  is open, so the chains shift through them as through the root gates. In
+  ``capture`` the gates follow their functional enables, which the shifted
+  state sets.
+- Checks. The equivalence check compares the netlist with the RTL, which
+  instantiates the gates, so nothing changes there. The four-state reset check
+  sees every gate closed after reset, since each enable comes from registers
+  that are reset. Crossings, coverage, the scan shift through every chain and
+  the clock-controller simulation run on the new design. None of these
+  compares the new design with release 1.3, so the testbench's runs are also
+  compared at the ports, cycle by cycle, between the two RTL versions (section
+  Own checks). The four-state reset check sees the gates of the receive list
+  and the queues closed after reset, since their enables come from reset
+  registers. The replay slot gate's enable also reads state that has no reset,
+  and is closed after reset only because ``new_start`` and ``start_read`` are
+  reset low.
+
+SRAMs
+~~~~~
+
+The SRAMs draw 28.540 mW at full load, outside the standard-cell figure. We
+counted each port's enabled cycles in the sustained run's window of 2,048
+cycles (``make power-classes``, run S15):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Port
+     - Enabled
+     - Access
+     - Data used
+   * - Reorder word macros, write port
+     - 1,988
+     - write
+     - every word stored
+   * - Reorder word macros, read port
+     - 1,988
+     - read
+     - every word released
+   * - Reorder descriptor macro, write and read
+     - 60 and 61
+     - write, read
+     - one of each per packet
+   * - Replay word macros
+     - 2,048
+     - write
+     - every word sent, for a resend
+   * - Replay descriptor macro
+     - 60
+     - write
+     - one per packet
+   * - Local pair, both ports
+     - 0
+     - none
+     - the run has no local packets
+
+No port is enabled in a cycle whose data is not used, and in the idle run no
+SRAM clock edge passes a root gate. One read can be wasted outside this run.
+The replay descriptor is read as soon as a nak is decoded, before its range
+and hold-off are known, so that the resend starts within 9 cycles, and a nak
+out of range or inside the hold-off wastes that read. Naks are rare, so the
+read stays.
 
 Compact derivative
 ------------------
