@@ -240,6 +240,7 @@ module dunmore_rpt #(
     .clk              (rx_aon_clk),
     .gclk             (rx_gclk),
     .rst_n            (rx_rst_sync_n),
+    .scan_en          (scan_en),
     .up_word          (up_word),
     .up_bc            (up_bc),
     .rx_clk_req       (rx_clk_req),

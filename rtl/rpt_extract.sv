@@ -40,6 +40,7 @@ module rpt_extract
 
   // INPUT QUEUE (forward gate)
   logic [63:0] queue_data [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_gclk;
   logic [QUEUE_DEPTH-1:0] queue_first;
   logic [QUEUE_DEPTH-1:0] queue_last;
   logic [QUEUE_DEPTH-1:0] queue_local;
@@ -83,6 +84,7 @@ module rpt_extract
   logic        read_word_last;
 
   logic [63:0] out_data [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] out_gclk;
   logic [QUEUE_DEPTH-1:0] out_last;
   logic [1:0]  out_wr_ptr;
   logic [1:0]  out_rd_ptr;
@@ -99,9 +101,17 @@ module rpt_extract
   assign queue_empty = (queue_count == 3'd0);
   assign queue_count_next = queue_count + {2'b0, queue_push} - {2'b0, queue_pop};
 
-  always_ff @(posedge fwd_gclk) begin
-    if (queue_push) begin
-      queue_data[queue_wr_ptr] <= rel_data;
+  // Each entry's data has a clock gate of its own that opens only in a cycle that writes the entry.
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    rpt_clock_gate u_entry_gate (
+      .clk        (fwd_gclk),
+      .enable     (queue_push && (queue_wr_ptr == 2'(entry))),
+      .test_enable(scan_en),
+      .gclk       (queue_gclk[entry])
+    );
+
+    always_ff @(posedge queue_gclk[entry]) begin
+      queue_data[entry] <= rel_data;
     end
   end
 
@@ -276,9 +286,16 @@ module rpt_extract
   // OUTPUT QUEUE
   assign out_pop = (out_count != 3'd0) && !axis_spare_valid;
 
-  always_ff @(posedge local_gclk) begin
-    if (read_stage2) begin
-      out_data[out_wr_ptr] <= read_data;
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_out
+    rpt_clock_gate u_entry_gate (
+      .clk        (local_gclk),
+      .enable     (read_stage2 && (out_wr_ptr == 2'(entry))),
+      .test_enable(scan_en),
+      .gclk       (out_gclk[entry])
+    );
+
+    always_ff @(posedge out_gclk[entry]) begin
+      out_data[entry] <= read_data;
     end
   end
 

@@ -486,6 +486,26 @@ module rpt_reorder (
   logic [1:0] fifo_wr_ptr;
   logic [1:0] fifo_rd_ptr;
 
+  logic [FIFO_DEPTH-1:0] fifo_gclk;
+
+  // Each entry's data has a clock gate of its own that opens only in a cycle that writes the entry.
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
+    rpt_clock_gate u_entry_gate (
+      .clk        (tx_gclk),
+      .enable     (word_stage3 && (fifo_wr_ptr == 2'(entry))),
+      .test_enable(scan_en),
+      .gclk       (fifo_gclk[entry])
+    );
+
+    always_ff @(posedge fifo_gclk[entry] or negedge tx_rst_n) begin
+      if (!tx_rst_n) begin
+        fifo_data[entry] <= '0;
+      end else begin
+        fifo_data[entry] <= {word_high, word_low};
+      end
+    end
+  end
+
   always_ff @(posedge tx_gclk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
       fifo_wr_ptr <= '0;
@@ -493,12 +513,8 @@ module rpt_reorder (
       fifo_count <= '0;
       fifo_first <= '0;
       fifo_last <= '0;
-      for (int i = 0; i < FIFO_DEPTH; i++) begin
-        fifo_data[i] <= '0;
-      end
     end else begin
       if (word_stage3) begin
-        fifo_data[fifo_wr_ptr] <= {word_high, word_low};
         fifo_first[fifo_wr_ptr] <= word_stage3_first;
         fifo_last[fifo_wr_ptr] <= word_stage3_last;
         fifo_wr_ptr <= fifo_wr_ptr + 2'd1;

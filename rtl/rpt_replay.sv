@@ -112,6 +112,9 @@ module rpt_replay
   logic [16:0] table_stamp [WINDOW];
   logic [5:0]  table_length [WINDOW];
   logic [WINDOW-1:0] nak_pending;
+  logic [WINDOW-1:0] slot_new;
+  logic [WINDOW-1:0] slot_resend;
+  logic [WINDOW-1:0] slot_gclk;
 
   // RING
   logic [8:0]  alloc_ptr;
@@ -601,12 +604,24 @@ module rpt_replay
   assign resend_first = read_stage2_first;
 
   // PACKET TABLE
+  // Each slot has a clock gate of its own that opens only in a cycle that writes the slot, so a
+  // resend stamp is loaded whenever the gate opens without a new packet.
   for (genvar slot = 0; slot < WINDOW; slot++) begin : g_table
-    always_ff @(posedge replay_gclk) begin
-      if (new_start && (next_slot == SW'(slot))) begin
+    assign slot_new[slot] = new_start && (next_slot == SW'(slot));
+    assign slot_resend[slot] = start_read && (start_slot == SW'(slot));
+
+    rpt_clock_gate u_slot_gate (
+      .clk        (replay_gclk),
+      .enable     (slot_new[slot] || slot_resend[slot]),
+      .test_enable(scan_en),
+      .gclk       (slot_gclk[slot])
+    );
+
+    always_ff @(posedge slot_gclk[slot]) begin
+      if (slot_new[slot]) begin
         table_stamp[slot] <= timer + TIME_NEW;
         table_length[slot] <= new_length;
-      end else if (start_read && (start_slot == SW'(slot))) begin
+      end else begin
         table_stamp[slot] <= timer + TIME_RESEND;
       end
     end
@@ -615,8 +630,8 @@ module rpt_replay
       if (!rst_n) begin
         nak_pending[slot] <= 1'b0;
       end else if (sync_start
-                   || (new_start && (next_slot == SW'(slot)))
-                   || (start_read && (start_slot == SW'(slot)))
+                   || slot_new[slot]
+                   || slot_resend[slot]
                    || (retire && (tail_slot == SW'(slot)))) begin
         nak_pending[slot] <= 1'b0;
       end else if (nak_queue && (nak_check_slot == SW'(slot))) begin

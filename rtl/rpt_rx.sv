@@ -7,6 +7,7 @@ module rpt_rx
   input  logic        clk,
   input  logic        gclk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [65:0] up_word,
   output logic [15:0] up_bc,
   output logic        rx_clk_req,
@@ -202,6 +203,7 @@ module rpt_rx
   ) u_list (
     .clk(gclk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .flush(rx_ring_flush),
     .push(list_push),
     .push_slot(store_slot),

@@ -4,6 +4,7 @@ module rpt_rx_list #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       flush,
   input  logic       push,
   input  logic [8:0] push_slot,
@@ -81,15 +82,28 @@ module rpt_rx_list #(
   end
 
   // ENTRY STORE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        entry_slot[i] <= '0;
-        entry_words[i] <= '0;
+  // Each entry has a clock gate of its own that opens only in a cycle that writes the entry.
+  logic [ENTRIES-1:0] entry_write;
+  logic [ENTRIES-1:0] entry_gclk;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    assign entry_write[entry] = push && (tail == IW'(entry));
+
+    rpt_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (entry_write[entry]),
+      .test_enable(scan_en),
+      .gclk       (entry_gclk[entry])
+    );
+
+    always_ff @(posedge entry_gclk[entry] or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_slot[entry] <= '0;
+        entry_words[entry] <= '0;
+      end else begin
+        entry_slot[entry] <= push_slot;
+        entry_words[entry] <= push_words;
       end
-    end else if (push) begin
-      entry_slot[tail] <= push_slot;
-      entry_words[tail] <= push_words;
     end
   end
 
@@ -109,7 +123,7 @@ module rpt_rx_list #(
       entry_dropped <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (push && (tail == IW'(i))) begin
+        if (entry_write[i]) begin
           entry_dropped[i] <= 1'b0;
         end else if (drop_uncommitted && uncommitted[i]) begin
           entry_dropped[i] <= 1'b1;
