@@ -20,7 +20,7 @@ POWER_SEED := 1
 POWER_COMMIT = $(shell git -C $(POWER_PROJECT) rev-parse --short=7 HEAD)$(if $(shell git -C $(POWER_PROJECT) \
     status --porcelain -- scripts tb tests/models constraints tools),+local changes)
 
-.PHONY: power-activity power-ratio power-ratio-fault power-result power-result-fault
+.PHONY: power-activity power-ratio power-ratio-fault power-classes power-classes-fault power-result power-result-fault
 
 # ACTIVITY
 power-activity:
@@ -86,6 +86,56 @@ power-ratio-fault:
 	    done < $(POWER_CASES)/power_$$case.expected; \
 	done
 	@echo "power check fails on an idle run at full load and on an activity of the clock ports alone as expected"
+
+# CLASSES
+# $(1) is the output folder and $(2) the workload activity. The cell table is written by the timing
+# tool, and the report by the post-processor, which also counts the SRAM enables in both activities.
+define power_classes
+	rm -rf $(1)
+	mkdir -p $(1)
+	{ echo "commit=$(POWER_COMMIT)"; \
+	  echo "netlist=$(POWER_NETLIST)"; echo "spef=$(POWER_SPEF)"; \
+	  echo "sdc=$(POWER_PROJECT)/constraints/func.sdc"; \
+	  echo "workload_activity=$(2)"; echo "idle_activity=$(POWER_IDLE_ACTIVITY)"; } > $(1)/inputs
+	POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(POWER_PROJECT)/constraints/func.sdc \
+	POWER_CLASSES=$(1) POWER_WORKLOAD_ACTIVITY=$(2) \
+	    openroad -no_init -threads 4 -exit $(POWER_SCRIPTS)/power_classes.tcl > $(1)/power.log 2>&1 \
+	    && grep -qx 'POWER CLASSES TABLE' $(1)/power.log \
+	    && python3 $(POWER_SCRIPTS)/power_classes.py --classes $(1) --inputs $(1)/inputs \
+	        --workload $(2) --idle $(POWER_IDLE_ACTIVITY) --out $(1)/report.txt > $(1)/classes.log 2>&1; \
+	    echo $$? > $(1)/status
+	@grep '^power classes: ' $(1)/power.log; grep -qx 'POWER CLASSES \(TABLE\|FAIL\)' $(1)/power.log || tail -5 $(1)/power.log
+	@test ! -f $(1)/classes.log || cat $(1)/classes.log
+endef
+
+power-classes:
+	$(power_same_netlist)
+	$(call power_classes,$(POWER_BUILD)/classes,$(POWER_WORKLOAD_ACTIVITY))
+	@test "$$(cat $(POWER_BUILD)/classes/status)" = 0 && grep -qx 'POWER CLASSES PASS' $(POWER_BUILD)/classes/classes.log
+
+# One case reads an activity whose scope holds none of the design's nets, so the timing tool must
+# stop at the annotation. The other gives the post-processor a cell table cut off in mid-line.
+power-classes-fault:
+	$(power_same_netlist)
+	$(call power_classes,$(POWER_BUILD)/classes_no_match,$(POWER_CASES)/power_classes_no_match.vcd)
+	@test "$$(cat $(POWER_BUILD)/classes_no_match/status)" != 0 \
+	    && grep -qx 'POWER CLASSES FAIL' $(POWER_BUILD)/classes_no_match/power.log \
+	    || { echo "power classes accepted power_classes_no_match.vcd, but must fail"; exit 1; }
+	@while read -r line; do \
+	    grep -qF -- "$$line" $(POWER_BUILD)/classes_no_match/power.log || { echo "power classes missed: $$line"; exit 1; }; \
+	done < $(POWER_CASES)/power_classes_no_match.expected
+	@rm -rf $(POWER_BUILD)/classes_cut
+	@cp -r $(POWER_CASES)/power_classes_cut $(POWER_BUILD)/classes_cut
+	@if python3 $(POWER_SCRIPTS)/power_classes.py --classes $(POWER_BUILD)/classes_cut \
+	        --inputs $(POWER_BUILD)/classes_cut/inputs --workload $(POWER_WORKLOAD_ACTIVITY) \
+	        --idle $(POWER_IDLE_ACTIVITY) --out $(POWER_BUILD)/classes_cut/report.txt \
+	        > $(POWER_BUILD)/classes_cut/classes.log 2>&1; then \
+	    echo "power classes accepted power_classes_cut, but must fail"; exit 1; \
+	fi
+	@grep -qF 'cannot be parsed' $(POWER_BUILD)/classes_cut/classes.log || { cat $(POWER_BUILD)/classes_cut/classes.log; exit 1; }
+	@test ! -e $(POWER_BUILD)/classes_cut/report.txt || { echo "power classes wrote a report from power_classes_cut"; exit 1; }
+	@cat $(POWER_BUILD)/classes_cut/classes.log
+	@echo "power classes fail on an activity that annotates nothing and on a cut cell table as expected"
 
 # RESULT
 # The document is written from the last power-ratio run and the activity that it read, so it needs
