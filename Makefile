@@ -55,6 +55,8 @@ own-checks:
 	$(MAKE) power-activity NETLIST=$(FINAL).v
 	$(MAKE) power-ratio NETLIST=$(FINAL).v SPEF=$(FINAL).spef
 	$(MAKE) power-result
+	$(MAKE) power-classes NETLIST=$(FINAL).v SPEF=$(FINAL).spef
+	$(MAKE) power-classes-fault NETLIST=$(FINAL).v SPEF=$(FINAL).spef
 
 # SUPPLY FEED POINTS
 # The IR-drop check feeds the grid where the chip reaches it, at the ends of the TopMetal2 straps.
