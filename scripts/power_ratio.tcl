@@ -68,8 +68,52 @@ if {$::env(POWER_SPEF) eq ""} {
         fail "$missing of $drivers drivers have no parasitics in $::env(POWER_SPEF)"
     }
     set parasitics "[file tail $::env(POWER_SPEF)], $missing of $drivers drivers unannotated"
+
+    # UNANNOTATED DRIVERS
+    # A driver whose net reaches no pin or port has no wire, so the SPEF has nothing to give it. Its
+    # net power is then nil with or without parasitics, and an open SRAM output counts as macro power.
+    # Any other unannotated driver is listed as loaded, because its net power is missing.
+    report_parasitic_annotation -report_unannotated > $reports/unannotated.txt
+    set classes {}
+    set listed 0
+    foreach line [split [read_report $reports/unannotated.txt] "\n"] {
+        if {![regexp {^\s+(\S+)$} $line -> name]} {
+            continue
+        }
+        incr listed
+        set pin [get_pins $name]
+        set net [get_nets -quiet -of_objects $pin]
+        set loads 0
+        if {[llength $net]} {
+            set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+                             [llength [get_ports -quiet -of_objects $net]]}]
+        }
+        set macro [string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]
+        if {$loads > 0} {
+            set class "loaded drivers"
+        } elseif {$macro} {
+            set class "open SRAM outputs"
+        } else {
+            set class "open cell outputs"
+        }
+        regsub {\[\d+\]$} $name {} bus
+        dict lappend classes $class $bus
+    }
+    if {$listed != $missing} {
+        fail "the annotation report lists $listed of its $missing unannotated drivers"
+    }
 }
 puts "power: typical corner, 1.20 V and 25 C, parasitics: $parasitics"
+if {[info exists classes]} {
+    foreach class {"open SRAM outputs" "open cell outputs" "loaded drivers"} {
+        set members [expr {[dict exists $classes $class] ? [dict get $classes $class] : {}}]
+        set buses {}
+        foreach bus [lsort -unique $members] {
+            lappend buses "$bus [llength [lsearch -all -exact $members $bus]]"
+        }
+        puts "power: unannotated $class: [llength $members] ([join $buses {, }])"
+    }
+}
 
 # CLOCK SOURCES
 # Each flop is charged to the cell that drives its clock, found through any buffers or inverters of

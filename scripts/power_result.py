@@ -51,7 +51,11 @@ def read_power_log(reports):
         corner = re.match(r"^power: (\w+) corner, (.+), parasitics: (.+)$", line)
         annotation = re.match(r"^power: (\w+) activity annotates (\d+) of (\d+) pins", line)
         ratio = RATIO.match(line)
-        if corner:
+        unannotated = re.match(r"^power: unannotated ([A-Za-z ]+): (\d+) \((.*)\)$", line)
+        if unannotated:
+            buses = [bus.rsplit(" ", 1) for bus in unannotated.group(3).split(", ") if bus]
+            found.setdefault("unannotated", {})[unannotated.group(1)] = (int(unannotated.group(2)), buses)
+        elif corner:
             found["corner"] = corner.group(1)
             found["conditions"] = corner.group(2)
             found["parasitics"] = corner.group(3)
@@ -73,7 +77,25 @@ def read_power_log(reports):
     for run in RUNS:
         if run not in found["annotation"]:
             fail(f"no annotation of the {run} activity in the power-ratio log")
+    missing = re.search(r", (\d+) of \d+ drivers unannotated$", found["parasitics"])
+    if missing:
+        classes = found.get("unannotated", {})
+        if sorted(classes) != sorted(DRIVER_CLASSES):
+            fail("the power-ratio log does not sort the unannotated drivers into their classes")
+        if sum(count for count, _ in classes.values()) != int(missing.group(1)):
+            fail(f"the classes of unannotated drivers do not add up to {missing.group(1)}")
     return found
+
+
+DRIVER_CLASSES = {
+    "open SRAM outputs": "SRAM outputs whose nets reach no pin or port. Such a net has no wire, so the "
+                         "SPEF holds nothing for it, its net power is nil and the pin's own power is "
+                         "macro power, outside the ratio.",
+    "open cell outputs": "standard-cell outputs whose nets reach no pin or port. Their net power is nil, "
+                         "and the cell's internal power is counted.",
+    "loaded drivers": "drivers with loads but no parasitics. Their net power is counted from pin "
+                      "capacitances alone, so it is not bounded by this run.",
+}
 
 
 def read_groups(reports, run):
@@ -224,6 +246,17 @@ def document(build, project, make_args=""):
                      f"of the run, {window['cycles']} ``tx_clk`` cycles, {window['words']} words forwarded, "
                      f"{annotation[run][0]} of {annotation[run][1]} pins annotated"])
     out += table(["Item", "Value"], rows, [22, 78])
+    if "unannotated" in log:
+        classes = log["unannotated"]
+        out += ["Every driver without parasitics falls in one of the classes below.", ""]
+        out += [f"- {count} {DRIVER_CLASSES[name]}" for name, (count, _) in classes.items() if count]
+        out += [""]
+        out += table(["Class", "Pins", "Count"],
+                     [[name, f"``{bus}``", number] for name, (_, buses) in classes.items() for bus, number in buses],
+                     [24, 56, 20])
+        if classes["loaded drivers"][0] == 0:
+            out += ["No loaded driver lacks parasitics, so the missing parasitics change no "
+                    "standard-cell figure above.", ""]
     out += ["The activity comes from the testbench's own runs on the netlist "
             f"(``{activity['workload']['plusargs']}`` and ``{activity['idle']['plusargs']}``) in the "
             "four-state simulator, with the standard cells modelled from their Liberty functions, the "
