@@ -4,7 +4,8 @@ include $(FLOW_PROJECT)/flow/grade.mk
 
 FLOW_BUILD := $(GRADE_BUILD)/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/dunmore_rpt/base
-# The final layout is the timing ECO's, a variant of its own that starts from the base variant's.
+# The final layout is the second round of the timing ECO, a variant of its own that starts from the
+# first round's, which starts from the base variant's.
 ECO_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/dunmore_rpt/eco
 FINAL_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/dunmore_rpt/$(FINAL_VARIANT)
 FLOW_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/dunmore_rpt/base
@@ -211,7 +212,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 # SECOND ECO ROUND
 # The first round times the hold buffers that it adds, and the nets that it reroutes, on estimated
 # wires. On the compact derivative's run CD2 it left hold at +0.1005 ns and sign-off measured +0.063 ns
-# on the extracted layout, on SRAM write-data inputs of the local pair, so that configuration
+# on the extracted layout, on SRAM write-data inputs of the local pair. Every configuration therefore
 # repairs once more on the first round's extracted layout, with the same margins.
 ECO2_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/dunmore_rpt/eco2
 ECO2_BUILD := $(FLOW_BUILD)/eco2

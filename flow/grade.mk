@@ -43,9 +43,9 @@ GRADE_MAKE_ARGS := $(if $(DERIVATIVE),DERIVATIVE=$(DERIVATIVE),$(if $(filter 120
 GRADE_SUFFIX := $(if $(filter 120,$(CONFIG_KEY)),,_$(CONFIG_KEY))
 GRADE_BUILD := $(GRADE_PROJECT)/build$(if $(DERIVATIVE),/$(DERIVATIVE),$(if $(filter 120,$(GRADE)),,/grade_$(GRADE)))
 GRADE_SIGNOFF_NAME := dunmore_rpt$(GRADE_SUFFIX)
-# The compact derivative's timing ECO runs a second round on the first round's extracted layout
+# Every configuration's timing ECO runs a second round on the first round's extracted layout
 # (flow/flow.mk), and that round's variant is the final layout.
-FINAL_VARIANT := $(if $(filter compact,$(CONFIG_KEY)),eco2,eco)
+FINAL_VARIANT := eco2
 GRADE_SIGNOFF_CONFIG := signoff/$(GRADE_SIGNOFF_NAME).toml
 
 # A constraint file that stands alone, for the flow's own copies and the hand-off: the grade's period

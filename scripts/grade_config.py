@@ -7,8 +7,7 @@ period, the build folder and the bench's period.
         --out-design design_135.json
 
 A derivative is the 120 MHz grade's design in another layout. Its configuration differs in the
-locked limits, the supply feed points, the build folder and the final layout's variant alone, and
-it keeps design.json:
+locked limits, the supply feed points and the build folder alone, and it keeps design.json:
 
     python3 scripts/grade_config.py --derivative compact --out-config signoff/dunmore_rpt_compact.toml
 
@@ -74,10 +73,6 @@ def derivative_config(text, name):
     text = replace(text, '"signoff/dunmore_rpt.sources.toml"', f'"signoff/dunmore_rpt_{name}.sources.toml"', 1,
                    "feed points")
     text = replace(text, 'build = "build/flow"', f'build = "build/{name}/flow"', 1, "build folder")
-    text = replace(text, "# The final layout is the timing ECO's; its input is the variant base.\n",
-                   "# The final layout is the second round of the timing ECO (flow/flow.mk); its input is the\n"
-                   "# variant eco, whose input is the variant base.\n", 1, "final layout")
-    text = replace(text, 'variant = "eco"\n', 'variant = "eco2"\n', 1, "final variant")
     return header + text
 
 

@@ -2,10 +2,11 @@ include = ["signoff/dunmore_rpt.limits.toml", "signoff/dunmore_rpt.sources.toml"
 design = "design.json"
 
 # The flow's build folder; another one is given with -D build=FOLDER.
-# The final layout is the timing ECO's; its input is the variant base.
+# The final layout is the second round of the timing ECO (flow/flow.mk); its input is the
+# variant eco, whose input is the variant base.
 [vars]
 build = "build/flow"
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "$build/synth/dunmore_rpt.v"
