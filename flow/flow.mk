@@ -160,12 +160,15 @@ ECO_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/dunmore_rpt/eco
 # The nets that the ECO adds or reroutes are timed on estimates until sign-off extracts them again.
 # On R8 a hold end that the ECO left at +0.051 ns came out at +0.030 ns extracted, so hold is
 # repaired to 0.08 ns in the 120 MHz grade. In the 135 MHz grade's trial G2 the ECO's 0.08 ns came
-# out at +0.043 ns extracted, on an SRAM input, so that grade repairs hold to 0.1 ns.
+# out at +0.043 ns extracted, on an SRAM input, so that grade repairs hold to 0.1 ns. The router's own
+# timer reads hold into SRAM data pins 30 to 40 ps above sign-off's on the same parasitics, which a
+# second round on the extracted layout does not close (0.081 ns in its own view, 0.041 ns at
+# sign-off, on a 120 MHz build at 0.08 ns), so every configuration repairs hold to 0.1 ns.
 # Setup: at 120 MHz the ECO sizes paths up to 0.6 ns of slack, since R7 read the nak look-up 0.43 ns
 # slower extracted than at global route. At 135 MHz the floor is the SRAM read stage, which has no
 # logic to size, at about +0.2 ns after the lead of the read clocks (G2), so a margin of 0.3 ns makes
 # the ECO size every logic path to sit above that floor without chasing the read paths far.
-ECO_HOLD_MARGIN_120 := 0.08
+ECO_HOLD_MARGIN_120 := 0.1
 ECO_SETUP_MARGIN_120 := 0.6
 ECO_HOLD_MARGIN_135 := 0.1
 ECO_SETUP_MARGIN_135 := 0.3
