@@ -39,7 +39,7 @@ module rpt_extract
   localparam logic [8:0] LOCAL_WORDS = 9'd256;
 
   // INPUT QUEUE (forward gate)
-  logic [63:0] queue_data [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][63:0] queue_data;
   logic [QUEUE_DEPTH-1:0] queue_gclk;
   logic [QUEUE_DEPTH-1:0] queue_first;
   logic [QUEUE_DEPTH-1:0] queue_last;
@@ -83,7 +83,7 @@ module rpt_extract
   logic [5:0]  beats_left;
   logic        read_word_last;
 
-  logic [63:0] out_data [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][63:0] out_data;
   logic [QUEUE_DEPTH-1:0] out_gclk;
   logic [QUEUE_DEPTH-1:0] out_last;
   logic [1:0]  out_wr_ptr;

@@ -480,7 +480,7 @@ module rpt_reorder (
   end
 
   // RELEASE STREAM
-  logic [63:0] fifo_data [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0][63:0] fifo_data;
   logic [FIFO_DEPTH-1:0] fifo_first;
   logic [FIFO_DEPTH-1:0] fifo_last;
   logic [1:0] fifo_wr_ptr;

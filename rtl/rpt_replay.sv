@@ -109,8 +109,8 @@ module rpt_replay
   logic [16:0] timer;
 
   // PACKET TABLE
-  logic [16:0] table_stamp [WINDOW];
-  logic [5:0]  table_length [WINDOW];
+  logic [WINDOW-1:0][16:0] table_stamp;
+  logic [WINDOW-1:0][5:0] table_length;
   logic [WINDOW-1:0] nak_pending;
   logic [WINDOW-1:0] slot_new;
   logic [WINDOW-1:0] slot_resend;

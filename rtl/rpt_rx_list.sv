@@ -27,8 +27,8 @@ module rpt_rx_list #(
   endfunction
 
   // ENTRIES
-  logic [8:0] entry_slot [ENTRIES];
-  logic [5:0] entry_words [ENTRIES];
+  logic [ENTRIES-1:0][8:0] entry_slot;
+  logic [ENTRIES-1:0][5:0] entry_words;
   logic [ENTRIES-1:0] entry_dropped;
 
   logic [IW-1:0] head;
