@@ -178,3 +178,32 @@ congestion-picture:
 	    openroad -no_init -no_splash -threads 4 -exit $(CHECK_SCRIPTS)/congestion_picture.tcl \
 	    > $(DOMAIN_BUILD)/congestion.log 2>&1 || { tail -20 $(DOMAIN_BUILD)/congestion.log; exit 1; }
 	test -s $(CONGESTION_PNG)
+
+# PORT TRACES
+# Every testbench run at seed 1 and at each grade's period, on the RTL of a reference commit and on
+# TRACE_RTL, must leave the same changes at the block's ports. Both periods run in one call whatever
+# GRADE is. Release 1.3 was built from e823bfc.
+TRACE_REFERENCE ?= e823bfc
+TRACE_RTL ?= $(CHECK_PROJECT)/rtl
+TRACE_BUILD ?= $(CHECK_PROJECT)/build/trace
+TRACE_PERIODS := $(shell sed -n 's/^set link_grade_periods {\(.*\)}$$/\1/p' $(CHECK_PROJECT)/constraints/grades.tcl | \
+                   xargs -n 2 | awk '{ print $$2 }')
+TRACE_SOURCES = $(abspath $(TB_SRAM_MODELS) $(TB_CELL_MODELS) $(TB_FILES))
+TRACE_CASE := $(CHECK_CASES)/trace_compare_bad
+
+.PHONY: trace-compare trace-compare-fault
+
+trace-compare:
+	bash $(CHECK_SCRIPTS)/trace_compare.sh --reference $(TRACE_REFERENCE) --rtl $(TRACE_RTL) --out $(TRACE_BUILD) \
+	    --periods "$(TRACE_PERIODS)" --runs "$(TB_RUNS)" --jobs 8 -- $(TRACE_SOURCES)
+
+# The two traces differ in one change of dn_bc, which must be the difference reported.
+trace-compare-fault:
+	@mkdir -p $(TRACE_BUILD)
+	! python3 $(CHECK_SCRIPTS)/trace_compare.py $(TRACE_CASE)/reference.vcd $(TRACE_CASE)/candidate.vcd \
+	    --scope trace_top.tb.dut --ports tx_clk dn_bc m_axis_tvalid > $(TRACE_BUILD)/fault.log
+	@cat $(TRACE_BUILD)/fault.log
+	@while read -r line; do \
+	    grep -qxF -- "$$line" $(TRACE_BUILD)/fault.log || { echo "trace compare missed: $$line"; exit 1; }; \
+	done < $(TRACE_CASE)/expected.txt
+	@echo "trace compare fails on trace_compare_bad as expected"
