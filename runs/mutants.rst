@@ -152,3 +152,26 @@ runs took 0.8 s together in Verilator. Sign-off run at commit b3c010e
 
 The gate-level bench runs and the rest of sign-off were not run for this
 change.
+
+Release 1.4
+-----------
+
+The entry clock gates of release 1.4 moved the draw. The first run on the new
+RTL caught 25 of 30 over all modules: the entries, written per entry on a
+clock of their own, were declared as unpacked arrays, which read as a memory
+with one write clock per entry, and the check's proofs could not model it, so
+no survivor was set aside or tried for equivalence. With the entries declared
+as packed arrays the flops are the same and the run at commit 8d01deb
+(``--only lock,design,bench,coverage,mutants``) gives:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+         all: set aside by rule, without proof, and redrawn: 10, 15, 16
+         control: set aside by rule, without proof, and redrawn: 98
+
+Both draws catch as many as in release 1.3, 26 of 30 and 19 of 20. Three
+mutants fall in the new gating logic (an entry gate's enable stuck at 0, the
+receive list's write select stuck at 1, an extractor queue's write select
+stuck at 0), and the bench catches all three. The survivors are the four and
+the one of the tables above, whose reasons stand, so no new test was needed.
