@@ -44,6 +44,7 @@ signoff: gds handoff
 	exit $$status
 
 own-checks:
+	$(MAKE) trace-compare
 	$(MAKE) occ-check
 	$(MAKE) occ-result
 	$(MAKE) reset-check
