@@ -168,6 +168,7 @@ proc ::sram_lead::run {lead masters} {
             set levels 0
             set after $before
             set cell NULL
+            set previous {}
             foreach tap $taps {
                 lassign $tap net inverted below
                 incr levels
@@ -184,6 +185,24 @@ proc ::sram_lead::run {lead masters} {
                 if {$after <= $target + $tolerance} {
                     break
                 }
+                set previous [list $tap $after]
+            }
+
+            # A tap one level up can lead by far more than the target, which the domain's skew pays
+            # for (0.466 ns for 0.35 on a trial of the 135 MHz grade). The tap below is kept instead
+            # where it comes nearer to the target.
+            if {[llength $previous] && $after < $target - $tolerance
+                && [lindex $previous 1] - $target < $target - $after} {
+                lassign [lindex $previous 0] net inverted below
+                incr levels -1
+                odb::dbInst_destroy $cell
+                set cell [odb::dbInst_create $block [expr {$inverted ? $inverter : $buffer}] $label]
+                [$cell findITerm A] connect $net
+                [$cell findITerm [expr {$inverted ? "Y" : "X"}]] connect $out
+                $cell setLocation {*}[$below getLocation]
+                $cell setPlacementStatus PLACED
+                estimate_parasitics -placement
+                set after [arrival $pin 0]
             }
             set pruned [prune $leaf]
             lassign [$cell getLocation] cx cy
@@ -195,7 +214,7 @@ proc ::sram_lead::run {lead masters} {
                       $pin $levels [[$cell getMaster] getName] $distance $before $after [llength $captures] $earliest \
                       [expr {$earliest - $after}] $lead $pruned]
             if {$after > $target + $tolerance} {
-                utl::warn FLW 952 "SRAM clock lead: $pin leads by [format %.3f [expr {$earliest - $after}]] ns, short of $lead ns at the top of its tree."
+                utl::warn FLW 952 "SRAM clock lead: $pin leads by [format %.3f [expr {$earliest - $after}]] ns, short of $lead ns, at the nearest of its taps."
             }
             incr done
         }
