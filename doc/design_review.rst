@@ -385,8 +385,12 @@ that covers the case. Results are kept in ``runs/``.
        insertion budget has an entry-gate row. On run W1 the domain moved
        (``shift`` 2.568 ns, skew 0.272 ns at 120 MHz). A buffer of their own
        for each root gate's entry gates (runs W2, W3) did not lower the latest
-       sink, so the tree is built as in release 1.3. No early schedule was
-       added.
+       sink, and a tree built without the gates' time (W5) broke the
+       controllers' balance, so the tree is built as in release 1.3 and no
+       early schedule was added. The 135 MHz grade first failed both ways:
+       ``shift`` at 2.740 ns (W4) and ``tx_clk`` skew at 0.613 ns (W8), the
+       second from an SRAM read clock led a stage too far, which the lead
+       step now avoids (W9: 0.481 ns, ``shift`` 2.492 ns).
      - ``make clock-check`` on every configuration in every mode and corner,
        and sign-off's clock checks; runs W1 to W3 (``runs/closure_power.rst``)
    * - K2

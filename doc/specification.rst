@@ -468,8 +468,12 @@ domain with them, so the whole domain moves. On the first layout with them
 (run W1, 120 MHz) the latest ``tx_clk`` sink came at 2.163 ns in ``func``
 (release 1.3: 2.048 ns), ``rx_clk`` at 2.059 ns (1.401 ns) and ``scan_clk`` in
 ``shift`` at 2.568 ns (2.329 ns). Moving each root gate's entry gates behind a
-buffer of their own (runs W2 and W3) left ``shift`` at 2.574 ns or worse, so
-the tree is built as before. The final figures of each configuration are in
+buffer of their own (runs W2 and W3) left ``shift`` at 2.574 ns or worse, and
+a tree built without the gates' time left the clock controllers' flops
+unbalanced (W5), so the tree is built as before. In the 135 MHz grade the SRAM
+read clock lead adds to ``tx_clk``'s skew, and a lead that overshot by a tree
+stage took it to 0.613 ns (W8). The lead step now keeps the nearer of its last
+two taps (W9, 0.481 ns). The records are in ``runs/closure_power.rst``. The final figures of each configuration are in
 the README.
 
 The ``hclk`` domain has no controller and no root gate, so in ``capture`` its
@@ -1129,7 +1133,10 @@ floorplan's 584 signal nets with more loads need at least 3,594 buffers
 balanced trees on the placement, and the other nets are buffered by the
 timing-driven placement. Hold is repaired to 0.05 ns ahead of routing and to
 0.08 ns by the timing ECO on the extracted wires, and nothing is repaired at
-global route. A tie cell drives up to 8 constant SRAM bus pins
+global route. From release 1.4 every configuration repairs hold to 0.1 ns in
+two ECO rounds, the second on the first round's extracted layout. The router's
+own timer reads hold into SRAM data pins 30 to 40 ps above sign-off's on the
+same parasitics, which no round can see, so the margin carries that offset. A tie cell drives up to 8 constant SRAM bus pins
 within 60 um. The tie cells that every flop without a reset needs (the kit
 has no scan flop without one), the hold buffers into the SRAMs and the
 buffers on data nets make up most of the difference to the plan. The

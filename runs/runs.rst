@@ -376,6 +376,56 @@ specification's uncertainty, scan flops and clock gates in, ideal clocks.
      - 0
      -
      -
+   * - W1
+     - efc2ae3 (entry gates)
+     - GDS with ECO, clock check and power
+     - +0.700 (ECO)
+     - 0.00
+     - +0.081 (ECO)
+     - 0
+     - 0
+     -
+     -
+   * - W4
+     - efc2ae3, 135 MHz
+     - GDS with ECO, clock check failed (``shift`` 2.740 ns)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+   * - W7
+     - 12e9539 tree and flow, 120 MHz
+     - GDS with two ECO rounds, sign-off slack, clocks, electrical, IR
+     - +0.655
+     - 0.00
+     - +0.094
+     - 0
+     - 0
+     -
+     - 35,462
+   * - W9
+     - 12e9539, 135 MHz
+     - GDS with two ECO rounds, sign-off slack, clocks, electrical, IR
+     - +0.160
+     - 0.00
+     - +0.098
+     - 0
+     - 0
+     -
+     -
+   * - W10
+     - 12e9539 flow, compact derivative
+     - GDS with two ECO rounds, sign-off slack, clocks, electrical, IR
+     - W10_SETUP
+     - 0.00
+     - W10_HOLD
+     - 0
+     - 0
+     -
+     -
 
 Rows R1 to R6 are sign-off figures (S and T runs) on the routed layout, with propagated
 clocks and extracted parasitics, over every mode and both corners.
@@ -390,7 +440,9 @@ Q9 the timing ECO's report. G1 to G3 are the 135 MHz grade's layouts, timed at
 again from release 1.2's commit, byte for byte the same. CD1 and CD2 are the
 compact derivative's layouts, timed by sign-off's slack check
 (``--only slack,clocks,electrical,ir``); CD1 failed the electrical check on one
-SRAM output.
+SRAM output. W1 to W10 are the layouts with entry clock gates, W1 and W4 timed by
+the timing ECO's report, W7, W9 and W10 by sign-off's slack check; the other W
+runs stopped at the clock check and have no row.
 
 Records: ``trial_synthesis.rst`` (S96, S64), ``placement.rst`` (P1, P2),
 ``route_r1.rst`` (R1, S1), ``route_r3.rst`` (R2, S2, C1, C2, R3, S3),
@@ -398,5 +450,5 @@ Records: ``trial_synthesis.rst`` (S96, S64), ``placement.rst`` (P1, P2),
 ``cells_q6.rst`` (Q1 to Q5, Q6), ``closure_r8.rst`` (P7 to P10, R7, Q7 to Q10,
 R8, T5 to T7), ``release.rst`` (S9, S10), ``closure_g3.rst`` (G1 to G3, T8,
 T9), ``release.rst`` (S11 to S14), ``closure_cd2.rst`` (CD1, CD2, T10),
-``release.rst`` (S15 to S20),
+``release.rst`` (S15 to S20), ``closure_power.rst`` (W1 to W10),
 ``mutants.rst``.
