@@ -185,7 +185,7 @@ congestion-picture:
 # GRADE is. Release 1.3 was built from e823bfc.
 TRACE_REFERENCE ?= e823bfc
 TRACE_RTL ?= $(CHECK_PROJECT)/rtl
-TRACE_BUILD ?= $(CHECK_PROJECT)/build/trace
+TRACE_BUILD ?= $(GRADE_BUILD)/trace
 TRACE_PERIODS := $(shell sed -n 's/^set link_grade_periods {\(.*\)}$$/\1/p' $(CHECK_PROJECT)/constraints/grades.tcl | \
                    xargs -n 2 | awk '{ print $$2 }')
 TRACE_SOURCES = $(abspath $(TB_SRAM_MODELS) $(TB_CELL_MODELS) $(TB_FILES))
