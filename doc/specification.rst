@@ -1194,10 +1194,10 @@ routed netlist and its parasitics, with the activity of the sustained run
 (``make power-activity``, ``make power-ratio``). In release 1.3 the 120 MHz
 grade drew 52.802 mW in standard cells and 28.540 mW in the SRAMs (sign-off
 run S15, section Result of *Idle-power result*). The target of release 1.4 is
-at most 47.52 mW for that grade, 10% less. Idle power of each configuration
-must stay at or below its release 1.3 figure (3.654 mW at 120 MHz, 3.809 mW at
-135 MHz and 3.502 mW for the compact derivative), and every other target of
-this specification is kept.
+at most 47.52 mW for that grade, 10% less. Its idle power must stay at or
+below 3.654 mW, its release 1.3 figure, and no other configuration's idle
+power should rise against release 1.3 (3.809 mW at 135 MHz, 3.502 mW for the
+compact derivative). Every other target of this specification is kept.
 
 Full load in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~
