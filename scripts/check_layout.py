@@ -163,16 +163,26 @@ def check_floorplan(checker, design, sizes, settings):
     for name, (master, location) in design["components"].items():
         used += sizes[master][0] * sizes[master][1]
     utilization = 100.0 * used / (width * height)
-    target = 100.0 * float(settings["FLOORPLAN_UTILIZATION"])
-    checker.check(abs(utilization - target) <= 1.0,
-                  f"utilization at the floorplan {utilization:.1f}%",
-                  f"utilization at the floorplan {utilization:.1f}%, planned {target:.0f}% within a point")
     aspect = width / height
     planned = float(settings["FLOORPLAN_ASPECT"])
     checker.check(abs(aspect - planned) <= 0.01 * planned,
                   f"core {width:.1f} x {height:.1f} um, aspect {aspect:.3f}",
                   f"core aspect {aspect:.3f}, planned {planned}")
-    return llx, lly, urx, ury
+    return (llx, lly, urx, ury), utilization
+
+
+# The outline is sized at the planned utilization from the RTL-freeze netlist and then stays. A later
+# RTL change that shrinks the logic leaves the frozen outline less full, which is accepted only while
+# the core and die are the frozen ones.
+def check_utilization(checker, utilization, settings, outline_frozen):
+    target = 100.0 * float(settings["FLOORPLAN_UTILIZATION"])
+    if abs(utilization - target) <= 1.0:
+        checker.passes.append(f"utilization at the floorplan {utilization:.1f}%")
+    elif utilization < target and outline_frozen:
+        checker.passes.append(f"utilization at the floorplan {utilization:.1f}%, below the planned {target:.0f}% "
+                              "in the outline frozen at RTL freeze")
+    else:
+        checker.failures.append(f"utilization at the floorplan {utilization:.1f}%, planned {target:.0f}% within a point")
 
 
 def read_outline(path, title):
@@ -447,10 +457,12 @@ def main():
     checker = Checker()
 
     floorplan = read_def(args.floorplan)
-    core = check_floorplan(checker, floorplan, sizes, settings)
+    core, utilization = check_floorplan(checker, floorplan, sizes, settings)
     placed = read_def(args.placed)
+    failures = len(checker.failures)
     check_outline(checker, placed, settings, core, read_outline(args.specification, args.outline_section),
                   args.outline_section)
+    check_utilization(checker, utilization, settings, len(checker.failures) == failures)
     macros = check_macros(checker, placed, sizes, settings, core)
     check_keepouts(checker, floorplan, placed, sizes, settings, macros, core)
     check_pins(checker, placed, settings)
