@@ -129,6 +129,44 @@ pins, on sign-off's extraction):
      - 1.352 / 1.452
      - 0.913 / 1.018
 
+The tables in this document give release 1.3's trees. Release 1.4 adds a
+clock gate on each entry of the block's tables and word queues, and the tree
+balances every domain with those gated leaves, so its insertion delays are
+later. At the slow corner, min / max in ns (sign-off runs S21 to S23, ``make
+clock-check`` on sign-off's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin and mode
+     - 120 MHz
+     - 135 MHz
+     - Compact
+   * - ``rx_clk``, ``func`` and ``capture``
+     - 1.668 / 1.798
+     - 1.671 / 1.786
+     - 1.880 / 2.075
+   * - ``tx_clk``, ``func`` and ``capture``
+     - 2.098 / 2.279
+     - 1.761 / 2.242
+     - 2.015 / 2.207
+   * - ``hclk``, ``func``
+     - 1.088 / 1.111
+     - 1.000 / 1.035
+     - 1.229 / 1.303
+   * - ``scan_clk``, ``capture`` (``hclk`` domain)
+     - 2.449 / 2.472
+     - 2.331 / 2.366
+     - 2.476 / 2.550
+   * - ``scan_clk``, ``shift`` (all chains)
+     - 2.413 / 2.611
+     - 1.998 / 2.479
+     - 2.360 / 2.562
+
+Release 1.4's workload power is 52.85 mW (120 MHz), 57.82 mW (135 MHz) and
+52.60 mW (compact), and hold at the fast corner has 94, 98 and 100 ps of
+margin. Every figure below is release 1.3's.
+
 Every figure is within the 2.7 ns of the specification, and skew within each
 domain is at most 0.175 ns (``tx_clk`` and ``scan_clk`` in ``shift``, slow
 corner). In release 1.0 (run R6) ``scan_clk`` reached 2.884 ns in ``shift``

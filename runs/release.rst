@@ -1,3 +1,57 @@
+Release 1.4: sign-off runs S21 to S26
+=====================================
+
+Release 1.4's sign-off runs used commit e0a3f69. The three configurations were
+signed off from one clean clone of that commit with an empty home folder: the
+120 MHz and 135 MHz runs started together, the compact derivative's 19
+minutes later, and each ran its flow from an empty build folder. Each took
+71 to 75 minutes, about 20 more than in release 1.3 because the three ran side
+by side (DRC alone took 2,962 s in S21).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - S21
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS, 29 passed, every own script passed, 75 minutes
+   * - S22
+     - ``make signoff GRADE=135 SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS, 29 passed, every own script passed, 74 minutes
+   * - S23
+     - ``make signoff DERIVATIVE=compact SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS, 29 passed, every own script passed, 71 minutes
+   * - S24
+     - ``signoff run signoff/dunmore_rpt.toml --release -j 5``
+     - S24_RESULT
+   * - S25
+     - ``signoff run signoff/dunmore_rpt_135.toml --release -j 5``
+     - S25_RESULT
+   * - S26
+     - ``signoff run signoff/dunmore_rpt_compact.toml --release -j 5``
+     - S26_RESULT
+
+The release runs ran side by side in the same clone on S21 to S23's builds,
+each into a folder of its own. S21's closing lines:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2962 s
+   SIGNOFF PASS dunmore_rpt: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... synth_cells=28429 cell_area_um2=7.1075e+05 wire_length_um=2.605e+06 power_mw=52.846 period_ns=8.333 setup_slack_ns=0.65515 hold_slack_ns=0.094288 ...
+
+The own scripts of each run passed: the port-trace comparison with release
+1.3 (24 runs identical), the clock-controller simulation, the four-state reset
+check on RTL and netlist, the scan shift, the gating share, the clock check in
+nine corner and mode runs, the cell breakdown, the power check and the power
+breakdown with their fault cases. The six result documents they wrote are
+committed, as is ``runs/signoff.csv`` from the ``--record`` runs.
+
+Commit bf73857, after these runs, changes the layout plan check, a CI script
+that ``make signoff`` does not run, and two documents.
+
 Release 1.3: sign-off runs S15 to S20
 =====================================
 
