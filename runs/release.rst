@@ -25,13 +25,13 @@ by side (DRC alone took 2,962 s in S21).
      - SIGNOFF PASS, 29 passed, every own script passed, 71 minutes
    * - S24
      - ``signoff run signoff/dunmore_rpt.toml --release -j 5``
-     - S24_RESULT
+     - still running when this record was committed
    * - S25
      - ``signoff run signoff/dunmore_rpt_135.toml --release -j 5``
-     - S25_RESULT
+     - still running when this record was committed
    * - S26
      - ``signoff run signoff/dunmore_rpt_compact.toml --release -j 5``
-     - S26_RESULT
+     - still running when this record was committed
 
 The release runs ran side by side in the same clone on S21 to S23's builds,
 each into a folder of its own. S21's closing lines:
