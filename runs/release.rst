@@ -25,16 +25,18 @@ by side (DRC alone took 2,962 s in S21).
      - SIGNOFF PASS, 29 passed, every own script passed, 71 minutes
    * - S24
      - ``signoff run signoff/dunmore_rpt.toml --release -j 5``
-     - still running when this record was committed
+     - SIGNOFF PASS, 30 passed, record 18 of 18, 32 minutes
    * - S25
      - ``signoff run signoff/dunmore_rpt_135.toml --release -j 5``
-     - still running when this record was committed
+     - SIGNOFF PASS, 30 passed, record 18 of 18, 32 minutes
    * - S26
      - ``signoff run signoff/dunmore_rpt_compact.toml --release -j 5``
-     - still running when this record was committed
+     - SIGNOFF PASS, 30 passed, record 18 of 18, 30 minutes
 
 The release runs ran side by side in the same clone on S21 to S23's builds,
-each into a folder of its own. S21's closing lines:
+each into a folder of its own. Each noted that the kit's extra DRC rules were
+not run, as for every release of over 10,000 cells; S21 to S23 carried no
+such note. S21's closing lines:
 
 .. code-block:: text
 
