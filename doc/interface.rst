@@ -355,7 +355,13 @@ BUSY transfers, and transfers with ``hsel`` or ``hready`` low, do nothing.
      - ID
      - RO
      - 0x52505401
-     - Block identifier and version
+     - Block identifier and version. The ECO 1 design reads 0x52505402.
+   * - 0x24
+     - COUNTER_CLEAR
+     - WO
+     - 0
+     - ECO 1 design only. ``[0]`` clears the eight receive counters,
+       ``[1]`` the eight transmit counters. Reads 0.
    * - 0x04
      - HOP
      - RW
@@ -477,9 +483,44 @@ BUSY transfers, and transfers with ``hsel`` or ``hready`` low, do nothing.
      - Sync episodes started
 
 Counters are 16 bits wide and stop at 0xFFFF. Each is kept in its link
-domain, cleared by that domain's reset, and copied to the register port
+domain, cleared by that domain's reset (and in the ECO 1 design by
+COUNTER_CLEAR), and copied to the register port
 continuously, so a read returns a value at most 2 microseconds old. STATUS is
 copied the same way.
+
+Counter clear
+~~~~~~~~~~~~~
+
+The ECO 1 design (configuration ``dunmore_rpt_eco1``, the 120 MHz grade) adds
+the write-only register COUNTER_CLEAR. Software tells it apart by the ID value
+0x52505402. In the other configurations 0x24 is unmapped. Writing 1 to a bit
+of COUNTER_CLEAR clears its group of counters, and both bits may be set in one
+write. A write of 0, and bits ``[31:2]``, do nothing. A read returns 0, also
+right after a write. Traffic, configuration and STATUS are not affected.
+
+- A group is cleared at one clock edge of its link domain, the clearing edge,
+  at which all eight counters of the group become 0 together. It comes after
+  the data phase of the write and at most 1 us after it.
+- A counter event that would be counted at the clearing edge is lost, so the
+  counter is 0 after that edge. Events after it are counted from 0. A counter
+  that stood at 0xFFFF counts again after the clear.
+- The clear reaches the counters also while the link is idle and its clock
+  gates are closed.
+- A second write to a group while its clear is still on its way gives a
+  second clear that follows the first. Each write is followed by a clearing
+  edge within 1 us, and two writes may be served by one clearing edge that
+  comes after both.
+- A group is cleared whether or not its link domain has loaded its
+  configuration. A write while the group's link domain is in reset, or a
+  link reset while the clear is on its way, gives a clearing edge at most
+  1 us after that reset ends. Events counted between the end of the reset and
+  the clearing edge are lost.
+- If ``hresetn`` falls while a clear is on its way, the group is either
+  cleared within 1 us of the write or not at all, all eight counters alike.
+  No clear follows ``hresetn`` without a new write.
+- The counters are copied to the register port as before, so a read that
+  starts 3 us or more after the write's data phase returns the count since
+  the clearing edge.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
