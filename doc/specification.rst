@@ -1700,6 +1700,224 @@ are written from the derivative's routed layout into
 ``signoff/dunmore_rpt_compact.sources.toml`` (``make feed-points
 DERIVATIVE=compact``).
 
+ECO 1
+-----
+
+The sixteen counters are cleared only by their link domain's reset, which
+also drops every stored packet, and a counter that has reached 0xFFFF stays
+there. ECO 1 adds the write-only register COUNTER_CLEAR (0x24) to the 120 MHz
+grade, as a late change to its release 1.4 routed database rather than a new
+layout. Its behaviour at the register port is in *Dunmore-RPT interface*,
+section Counter clear. The ID register reads 0x52505402. With COUNTER_CLEAR
+never written, every port behaves as in release 1.4. The 135 MHz grade and the
+compact derivative keep release 1.4's function.
+
+``rtl/`` and ``tb/`` stay as released, so that make still rebuilds release
+1.4's database. The RTL change and the testbench change are patches in
+``eco/`` (``rtl.patch``, ``tb.patch``) that make applies to copies in
+``build/eco1/src``. The ECO is a script on the final routed database of the
+120 MHz grade (the second round of the timing ECO), and it has its own
+sign-off configuration, ``dunmore_rpt_eco1``, with the 120 MHz grade's limits.
+Release 1.4 has no spare cells, so every new cell goes into free sites and
+the ECO may touch every routing layer from Metal1 to Metal5.
+
+Registers and crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each group has its own four-phase handshake from the register port to its
+link domain, built like the configuration copy:
+
+- In ``hclk``, a write of 1 to a group's bit sets ``clear_pending``. When
+  neither ``clear_req`` nor the synchronized ``clear_ack`` is high, the
+  pending flag moves to ``clear_req``. ``clear_req`` falls when the
+  synchronized acknowledge arrives. A write while a clear is on its way leaves
+  the flag set, and it starts the next handshake once the acknowledge has
+  fallen.
+- In the link domain's always-on clock, ``clear_req`` passes a two-flop
+  synchronizer (``rpt_sync``), and ``clear_ack`` follows its output one cycle
+  later. The cycle in which the synchronized request is high and the
+  acknowledge still low asks the root gates to open, exactly as the units'
+  own requests do, and ``clear_now`` is registered from it.
+- ``clear_now`` is high for one cycle, in which the root gates pass an edge
+  (a request in cycle n gives an edge at the end of cycle n+1). Every counter
+  of the group loads 0 at that edge, the clearing edge, whatever its own
+  increment is, so the clear also works while the link is idle.
+
+The receive group opens ``u_rx_gate``. The transmit counters sit behind three
+gates (``cnt_tx_packets`` on ``u_fwd_gate``, ``cnt_local`` on
+``u_local_gate``, the six replay counters on ``u_replay_gate``), and the
+transmit clear opens all three. The link-side flops are reset by the
+domain's reset and by its synchronized ``hresetn``, as the other handshakes
+in ``rpt_link_cfg``, so an acknowledge of a clear that ``hresetn`` cut short
+is never taken for the answer to a new one. The hclk-side flops are reset by
+``hresetn``.
+
+From the write's data phase to the clearing edge there are at most two
+``hclk`` cycles (40 ns) to ``clear_req``, three link cycles for the
+synchronizer and one for ``clear_now``, 73 ns at 120 MHz. A second write
+that finds the handshake busy waits for it to return to idle, at most two
+synchronizer passes each way, 2 x (3 x 8.333 + 3 x 20) = 170 ns. Both are
+well inside the 1 us that the interface allows.
+
+The clear gives an idle domain one gated edge that it would not otherwise
+see. The gated logic must hold its state over it. The transmitter, the
+extractor and the reorder read side already share ``u_fwd_gate``, so each of
+them sees edges whenever another one keeps that gate open while it is idle.
+The receive side and the replay unit have gates of their own, and for them
+the testbench's clear of an idle link is the check.
+
+The two new crossings (``clear_req`` to each link domain, ``clear_ack``
+back) are single level signals through ``rpt_sync`` and are listed in the
+sign-off configuration with the synchronizer scheme. They get the same
+``set_max_delay -ignore_clock_latency`` of one link period as the other
+handshakes, through the constraints' existing patterns on ``rpt_sync``
+first stages.
+
+Logic to add
+~~~~~~~~~~~~
+
+The ECO netlist implements the patched RTL cone by cone, so that every
+register's next state equals that of the patched RTL, which synthesis
+resynthesizes for the equivalence check. Each counter bit's next state
+becomes its old next state with ``clear_now`` low, one ``sg13g2_nor2b_1``
+(``!A & B_N``, with ``clear_now`` on A) in front of the flop's D pin.
+
+.. list-table:: ECO 1 cells by function (estimate)
+   :header-rows: 1
+   :widths: 52 12 36
+
+   * - Function
+     - Cells
+     - Cell types
+   * - Counter clear, one gate per counter bit (16 x 16)
+     - 256
+     - ``sg13g2_nor2b_1``
+   * - ``clear_now`` fanout (128 bits a group), by repair
+     - 16 to 24
+     - buffers
+   * - Link-side handshake: synchronizer, acknowledge, ``clear_now`` (two
+       groups)
+     - 8 flops, 2 gates
+     - ``sg13g2_sdfrbpq_1``, and-not gate
+   * - Root gate requests (four gates)
+     - 4
+     - two-input or
+   * - hclk-side handshake: pending, request, acknowledge synchronizer (two
+       groups)
+     - 8 flops, about 10 gates
+     - ``sg13g2_sdfrbpq_1``, and-or gates
+   * - Write decode of 0x24 with ``hwdata[1:0]``
+     - about 4
+     - and, nor gates
+   * - ID bits 0 and 1 on a read of 0x00
+     - about 5
+     - and, or gates
+   * - Hold repair on the new paths, mainly scan shift between neighbours
+     - up to 40
+     - delay cells, buffers
+   * - Total
+     - about 350 to 360
+     -
+
+Release 1.4 placed 35,467 cells (S21), so ECO 1 adds about 1%. The flops are
+scan flops from the start, since the netlist that the ECO edits is already
+scan-stitched.
+
+Placement
+~~~~~~~~~
+
+New cells are placed next to the logic that they serve, in free sites, and
+no start cell moves. The fill cells are taken out before placement and put
+back after routing. Each counter bit's gate goes beside its flop: the receive
+counters in the west half (``u_rx``) and ``cnt_flushed`` at the reorder
+channel's west end, the replay counters and ``cnt_tx_packets`` in the east
+half, ``cnt_local`` in the release band. The link-side flops go beside the
+configuration copy of their domain (``u_rx_cfg``, ``u_tx_cfg``) and the
+hclk-side flops and the decode beside the register port in the south-west.
+The core is 53% utilized (S21), so every such area has free sites within a
+few rows. The detailed placer legalizes the new cells with every start cell
+locked.
+
+Frozen scope
+~~~~~~~~~~~~
+
+The ``[frozen]`` table of ``dunmore_rpt_eco1`` compares the ECO layout with
+the release 1.4 routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Kept
+     - Why it can be kept
+   * - ``placement``
+     - The new cells fit into free sites, and no start cell is moved or
+       removed, fill aside.
+   * - ``pins``, ``pin_order``, ``outline``, ``ports``
+     - The change is inside the block. No port is added, and the register
+       port keeps its pins, so integration sees the same abstract.
+   * - ``clock_tree``
+     - No tree cell is added, moved or resized. The sixteen new flops join
+       leaf nets of their own clocks, and are listed under ``except`` with
+       that reason.
+   * - Layers TopMetal1, TopMetal2 and their vias
+     - They carry only the power grid. New nets need Metal1 to Metal5, and
+       the router may reroute neighbours up to Metal5.
+
+Effects
+~~~~~~~
+
+- Insertion and skew. No tree cell is added. Each new flop loads a leaf net
+  of its own clock by one clock pin (about 2 fF), a few picoseconds on that
+  leaf. The 120 MHz grade keeps 0.089 ns of insertion margin in ``shift``
+  (S21), so each new flop is hung on the nearest leaf of its clock, and the
+  clock check measures every clock pin in every mode again.
+- Hold. The synchronizer and handshake paths run flop to flop in one clock,
+  and ``clear_now`` reaches the counters from an always-on flop that is
+  balanced with the gated leaves. The scan paths of the new flops join
+  neighbours in their chain and need hold repair in ``shift``. The ECO
+  repairs hold to 0.1 ns on the changed paths, as the timing ECO does.
+- Setup. A counter's next-state path gains one gate of about 0.1 ns at the
+  slow corner. The counters are short saturating adders and sit far from the
+  binding paths.
+- Scan. The sixteen flops join a chain of their own clock domain at their
+  nearest neighbour: the new flop is spliced between a flop of that chain
+  and its successor, so the chains stay within one domain and their lengths
+  grow by one or two. The chain list, the scan shift simulation and shift
+  timing include them.
+- Idle power. The sixteen flops are always on, like the other handshake
+  flops and the register port's bus interface. At about 5.1 uW per flop at
+  120 MHz and 2.1 uW at 50 MHz they add about 0.06 mW to the 3.483 mW idle
+  figure of S21, which stays below the 3.654 mW limit and near 10% of full
+  load. Flops behind clock gates stay above 90%: 16 always-on flops among
+  about 7,000.
+
+Goals
+~~~~~
+
+The ECO's own targets are goals in ``signoff/dunmore_rpt_eco1.toml``, from
+the figures of the frozen check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - ``cells_added``
+     - at most 450
+     - about 360 by the table above, and 25% for repair
+   * - ``cells_resized``
+     - at most 100
+     - setup repair on the counter paths only, which have margin
+   * - ``nets_rerouted``
+     - at most 2,000
+     - about 600 nets whose pins change (256 counter inputs split in two,
+       clock, reset, ``scan_en`` and chain nets), and as many neighbours
+       again for the router to reach the new pins
+
+
 Verification
 ------------
 
