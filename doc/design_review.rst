@@ -411,7 +411,8 @@ that covers the case. Results are kept in ``runs/``.
        configuration's to its own release 1.3 figure (3.809 and 3.502 mW) as
        an aim. Each reports its idle and full-load power before and after.
        The change lowers no idle power, and the deeper trees raised it on the
-       135 MHz grade and the compact derivative (README).
+       135 MHz grade and the compact derivative (*Release history*, section
+       Release 1.4).
      - ``make power-ratio`` on every configuration's final layout
    * - K4
      - The estimate used two costs for a gate, a write rate per structure

@@ -202,8 +202,9 @@ Every own script passed: the clock check in all nine corner and mode runs,
 the clock controller (14 captures, shortest wait 25.009 ns), the four-state
 reset check on the RTL and the final netlist, the scan shift of all eight
 chains, gating (94.0%), the cell breakdown (39,832 standard cells) and idle
-power (6.60%). Its figures are those of the README's compact column, which
-sign-off run S17 of the release commit reproduced. Hold came out at
+power (6.60%). Its figures are those of the compact column of release 1.3
+(*Release history*, section Release 1.3), which sign-off run S17 of the
+release commit reproduced. Hold came out at
 +0.087 ns at the fast corner after the second ECO round's +0.1004 ns, 13 ps
 under the ECO's figure, on 19 rerouted nets timed on estimates.
 

@@ -160,8 +160,9 @@ GRADE=135 SIGNOFF_ARGS=--record`` in a clean clone of commit 60708c8, built it
 again byte for byte and ended in SIGNOFF PASS with every own script passing
 (``runs/release.rst``). Against the 120 MHz layout it places 931 more
 standard cells (40,815), takes 743,351 um2 against 735,707 um2 and 2.613 m of
-wire against 2.611 m, and draws 74.08 mW against 66.84 mW at the workload. The
-README gives the margins of every mode for both grades.
+wire against 2.611 m, and draws 74.08 mW against 66.84 mW at the workload.
+*Release history*, section Release 1.3, gives the margins of every mode for
+both grades, whose layouts release 1.3 kept.
 
 Not run or not checked
 ----------------------
