@@ -248,6 +248,14 @@ counts there. The cost is insertion delay: the tree builder balances every
 domain with the gated leaves, so ``scan_clk`` in ``shift`` keeps 0.089 ns of
 margin at 120 MHz, and the 135 MHz grade gives up 0.069 ns of setup.
 
+The 120 MHz grade and the compact derivative show the same flop clock-pin
+power, to the microwatt in both releases, because the power breakdown reads
+the functional constraints without propagated clocks, so the power tool takes
+every flop's clock-pin energy from the Liberty table at the ideal clock's zero
+transition and not at the tree's own slew, and both layouts take their clock
+toggles and flop states from the same testbench window of the same RTL at
+8.333 ns.
+
 Open
 ~~~~
 
