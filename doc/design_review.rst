@@ -12,8 +12,10 @@ speed grade of release 1.2, with its early SRAM read clocks, was reviewed in
 the same way (H1 to H5), and so was the floorplan of the compact derivative of
 release 1.3 (D1 to D6), before its layout was judged. The entry clock gates of
 release 1.4, a change of the clock structure for power, were reviewed in the
-same way before the RTL changed (K1 to K7). Each fix is now in the specification, in the
-integration notes or in *Dunmore-RPT interface*.
+same way before the RTL changed (K1 to K7). The plan of ECO 1, a counter clear
+added to the 120 MHz grade's routed layout for release 1.5, was reviewed the same
+way before the RTL patch was written (M1 to M12). Each fix is now in the
+specification, in the integration notes or in *Dunmore-RPT interface*.
 
 A serious finding loses or corrupts data, hangs the link or misses a
 requirement. A minor one costs margin or bandwidth, or concerns a document.
@@ -447,3 +449,101 @@ that covers the case. Results are kept in ``runs/``.
      - Hold is repaired at both corners as before. The size plan counts the
        hold buffers of the new layout.
      - Sign-off hold at the fast corner in every mode; ``make cell-breakdown``
+   * - M1
+     - ``hresetn`` falls 0.8 ns before the clearing edge. The link-side flops
+       were reset through the reset synchronizer, which asserts at once, so
+       ``clear_now`` falls while it travels through about 18 buffers to 128
+       gates. Near gates load 0 and far ones keep counting, which tears a
+       counter or clears some counters and not others. The gate request into
+       the root gates' enable registers changes at any time as well.
+     - serious
+     - The link-side clear flops are reset by the link reset alone.
+       ``hresetn`` passes a second synchronizer bit and clears the
+       acknowledge and blocks the gate request on clock edges, so a clear
+       pulse that has started always finishes.
+     - run counter_clear (``hresetn`` during a clear, all eight counters
+       alike); crossings check with the new synchronizer listed
+   * - M2
+     - The nearest ``tx_clk`` leaf beside ``u_tx_cfg`` may be that of a leaf
+       gate, which opens only when a copy loads. A synchronizer hung on it
+       never moves while the link is idle, and the clear never arrives.
+     - serious
+     - Each new flop takes a leaf of the always-on tree of its reference
+       flop, found by tracing that flop's clock pin back to the tree's root.
+       A gated leaf has a clock gate as its root and is never taken.
+     - run counter_clear on the ECO netlist (clear of an idle link);
+       ``make clock-check`` on the ECO layout
+   * - M3
+     - The leaves drive up to 8 flops, the Liberty fanout limit. A ninth sink
+       breaks the electrical check, and the frozen tree cannot take a new
+       leaf buffer.
+     - serious
+     - A flop takes only a leaf with fewer than 8 sinks. Full reset and
+       ``scan_en`` nets give one load to a new buffer, which then also drives
+       the new flops. Every other net that the ECO loads is repaired.
+     - electrical check of ``dunmore_rpt_eco1``; frozen check (clock tree)
+   * - M4
+     - The testbench has no run that writes COUNTER_CLEAR, so nothing tests
+       the clear against traffic, saturation, resets or repeated writes.
+     - serious
+     - A run ``counter_clear`` in the testbench patch, written from
+       *Dunmore-RPT interface*, section Counter clear.
+     - run counter_clear
+   * - M5
+     - The transmit clear also gives one edge to the local buffer, its macros
+       and the skid buffer behind ``u_local_gate``, which no other unit
+       shares.
+     - minor
+     - The run clears the transmit counters with the link idle and with
+       ``m_axis_tready`` held low, and the port traces must stay as
+       expected.
+     - run counter_clear
+   * - M6
+     - The latency figures leave out the cycle to the gated edge and the
+       acknowledge's own cycles: 82 ns, not 73 ns, and 268 ns, not 170 ns.
+     - minor
+     - Corrected in the specification. Both stay within 1 us.
+     - run counter_clear (reads at the interface's bounds)
+   * - M7
+     - With ``rx_rst_n`` held for 10 us, a write at 1 us and a read at 5 us
+       return the copy from before the reset, against the 3 us rule.
+     - minor
+     - The interface counts the 3 us from the end of the link reset as well.
+     - run counter_clear (write during each link reset)
+   * - M8
+     - The read-after-write rule covers COUNTER_CLEAR, which reads 0, and
+       the order of the two groups' clearing edges is not stated.
+     - minor
+     - The rule is for RW registers. The order of the two groups is free.
+     - run counter_clear (read right after a write, both bits together)
+   * - M9
+     - 128 loads at 8 a net need at least 18 buffers a group, and the
+       counters sit beside the register port, not in the east half.
+     - minor
+     - The estimate counts 36 to 40 buffers and 20 flops, and the placement
+       section gives the counters' places from run S21.
+     - ECO runs F1 to F6: cells added against the goal
+   * - M10
+     - The decode of ``hwdata[1:0]`` into the pending flags puts gates
+       between an input and its flop, which the port rule forbids.
+     - minor
+     - The rule now says what release 1.4 already does: the register port
+       decodes ``haddr`` and ``hwdata`` into its flops. The inputs keep half
+       a period of budget.
+     - slack check (port budgets of the AHB-Lite inputs)
+   * - M11
+     - Splicing every new flop beside its reference puts four flops into one
+       chain of each link domain.
+     - minor
+     - The new flops spread over their domain's chains. The single ``hclk``
+       chain takes all eight of its flops.
+     - ``make scan-check`` on the ECO netlist and chain list
+   * - M12
+     - The plan does not say that the ECO's power, gating, reset and scan
+       results are measured again, nor that the hand-off views come from
+       the ECO database.
+     - minor
+     - The specification now says that ``make signoff`` runs the sign-off
+       command and every own script on the ECO layout and writes its
+       hand-off views.
+     - ``make signoff`` (ECO 1 record in ``runs/``)

@@ -339,7 +339,7 @@ The register port is an AHB-Lite slave with zero wait states. ``hreadyout``
 is always 1 and ``hresp`` always OKAY. Only word transfers are defined, and
 ``haddr[1:0]`` and ``hsize`` are not decoded. A write to a read-only or
 unmapped address is ignored. A read of an unmapped address returns 0. A read
-that follows a write to the same address returns the written value. IDLE and
+that follows a write to the same RW address returns the written value. IDLE and
 BUSY transfers, and transfers with ``hsel`` or ``hready`` low, do nothing.
 
 .. list-table::
@@ -496,7 +496,9 @@ the write-only register COUNTER_CLEAR. Software tells it apart by the ID value
 0x52505402. In the other configurations 0x24 is unmapped. Writing 1 to a bit
 of COUNTER_CLEAR clears its group of counters, and both bits may be set in one
 write. A write of 0, and bits ``[31:2]``, do nothing. A read returns 0, also
-right after a write. Traffic, configuration and STATUS are not affected.
+right after a write. Traffic, configuration and STATUS are not affected. When
+one write sets both bits, the order of the two groups' clearing edges is
+free.
 
 - A group is cleared at one clock edge of its link domain, the clearing edge,
   at which all eight counters of the group become 0 together. It comes after
@@ -518,9 +520,11 @@ right after a write. Traffic, configuration and STATUS are not affected.
 - If ``hresetn`` falls while a clear is on its way, the group is either
   cleared within 1 us of the write or not at all, all eight counters alike.
   No clear follows ``hresetn`` without a new write.
-- The counters are copied to the register port as before, so a read that
-  starts 3 us or more after the write's data phase returns the count since
-  the clearing edge.
+- The counters are copied to the register port as before, at most 2 us old,
+  so a read that starts 3 us or more after the write's data phase returns the
+  count since the clearing edge, provided that the group's link domain was
+  not in reset in that time. After a link reset, the same holds 3 us after
+  the reset ends.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~

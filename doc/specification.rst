@@ -673,9 +673,11 @@ Each budget is the delay outside the block, counted from the mean clock
 arrival at the port registers. Every output is driven by a flop, and no input
 reaches an output without a register. Inputs go to flops with at most a
 buffer between. Two exceptions are allowed by their protocols:
-``m_axis_tready`` steers the load enables of the skid buffer, and ``hsel``,
-``htrans`` and ``hready`` qualify the AHB address-phase registers, so that an
-IDLE completes with zero wait states. Port drivers and loads are given in the
+``m_axis_tready`` steers the load enables of the skid buffer, and the AHB-Lite
+inputs are decoded into the register port's flops (``hsel``, ``htrans`` and
+``hready`` qualify the address phase so that an IDLE completes with zero wait
+states, ``haddr`` selects the read data, and ``hwdata`` is clamped and
+decoded into the registers that it writes). Port drivers and loads are given in the
 integration notes.
 
 Test pins
@@ -1733,11 +1735,13 @@ link domain, built like the configuration copy:
   synchronized acknowledge arrives. A write while a clear is on its way leaves
   the flag set, and it starts the next handshake once the acknowledge has
   fallen.
-- In the link domain's always-on clock, ``clear_req`` passes a two-flop
-  synchronizer (``rpt_sync``), and ``clear_ack`` follows its output one cycle
-  later. The cycle in which the synchronized request is high and the
-  acknowledge still low asks the root gates to open, exactly as the units'
-  own requests do, and ``clear_now`` is registered from it.
+- In the link domain's always-on clock, ``clear_req`` and ``hresetn`` pass a
+  two-flop synchronizer (``rpt_sync``, two bits). ``clear_ack`` follows the
+  synchronized request one cycle later while the synchronized ``hresetn`` is
+  high. The cycle in which the synchronized request is high, the acknowledge
+  still low and the synchronized ``hresetn`` high asks the root gates to open,
+  exactly as the units' own requests do, and ``clear_now`` is registered from
+  it.
 - ``clear_now`` is high for one cycle, in which the root gates pass an edge
   (a request in cycle n gives an edge at the end of cycle n+1). Every counter
   of the group loads 0 at that edge, the clearing edge, whatever its own
@@ -1747,17 +1751,22 @@ The receive group opens ``u_rx_gate``. The transmit counters sit behind three
 gates (``cnt_tx_packets`` on ``u_fwd_gate``, ``cnt_local`` on
 ``u_local_gate``, the six replay counters on ``u_replay_gate``), and the
 transmit clear opens all three. The link-side flops are reset by the
-domain's reset and by its synchronized ``hresetn``, as the other handshakes
-in ``rpt_link_cfg``, so an acknowledge of a clear that ``hresetn`` cut short
-is never taken for the answer to a new one. The hclk-side flops are reset by
-``hresetn``.
+link reset alone. ``hresetn`` reaches them only through the synchronizer, so
+it clears the acknowledge and blocks a new clear on clock edges. An
+asynchronous reset there (as the other handshakes of ``rpt_link_cfg`` have)
+could cut ``clear_now`` while it travels to 128 gates, and clear some counters
+or bits and not others. ``hresetn`` is low for at least one ``hclk`` cycle,
+more than two link cycles, so the synchronizer always sees it, and an
+acknowledge of a clear that ``hresetn`` cut short is cleared before a new
+request can be answered. The hclk-side flops are reset by ``hresetn``.
 
-From the write's data phase to the clearing edge there are at most two
-``hclk`` cycles (40 ns) to ``clear_req``, three link cycles for the
-synchronizer and one for ``clear_now``, 73 ns at 120 MHz. A second write
-that finds the handshake busy waits for it to return to idle, at most two
-synchronizer passes each way, 2 x (3 x 8.333 + 3 x 20) = 170 ns. Both are
-well inside the 1 us that the interface allows.
+From the write's data phase to the clearing edge there are two ``hclk``
+cycles (40 ns) to ``clear_req``, at most three link cycles for the
+synchronizer, one for ``clear_now`` and one to the gated edge, 5 x 8.333 =
+42 ns, so 82 ns at 120 MHz. A second write that finds the handshake busy waits
+for the acknowledge to rise and fall: 3 + 1 link cycles and 3 + 1 ``hclk``
+cycles each way, then its own 5 link cycles, 13 x 8.333 + 8 x 20 = 268 ns.
+Both are well inside the 1 us that the interface allows.
 
 The clear gives an idle domain one gated edge that it would not otherwise
 see. The gated logic must hold its state over it. The transmitter, the
@@ -1766,12 +1775,11 @@ them sees edges whenever another one keeps that gate open while it is idle.
 The receive side and the replay unit have gates of their own, and for them
 the testbench's clear of an idle link is the check.
 
-The two new crossings (``clear_req`` to each link domain, ``clear_ack``
-back) are single level signals through ``rpt_sync`` and are listed in the
-sign-off configuration with the synchronizer scheme. They get the same
-``set_max_delay -ignore_clock_latency`` of one link period as the other
-handshakes, through the constraints' existing patterns on ``rpt_sync``
-first stages.
+The new crossings (``clear_req`` and ``hresetn`` to each link domain,
+``clear_ack`` back) are level signals through ``rpt_sync`` and are listed in
+the sign-off configuration with the synchronizer scheme. The constraints
+bound every path between ``hclk`` and the link clocks to one link period with
+``set_max_delay -ignore_clock_latency`` already, so they need no new line.
 
 Logic to add
 ~~~~~~~~~~~~
@@ -1792,13 +1800,14 @@ becomes its old next state with ``clear_now`` low, one ``sg13g2_nor2b_1``
    * - Counter clear, one gate per counter bit (16 x 16)
      - 256
      - ``sg13g2_nor2b_1``
-   * - ``clear_now`` fanout (128 bits a group), by repair
-     - 16 to 24
+   * - ``clear_now`` fanout (128 bits a group, at most 8 loads a net), by
+       repair
+     - 36 to 40
      - buffers
-   * - Link-side handshake: synchronizer, acknowledge, ``clear_now`` (two
-       groups)
-     - 8 flops, 2 gates
-     - ``sg13g2_sdfrbpq_1``, and-not gate
+   * - Link-side handshake: two-bit synchronizer, acknowledge, ``clear_now``
+       (two groups)
+     - 12 flops, 6 gates
+     - ``sg13g2_sdfrbpq_1``, and, and-not gates
    * - Root gate requests (four gates)
      - 4
      - two-input or
@@ -1815,28 +1824,34 @@ becomes its old next state with ``clear_now`` low, one ``sg13g2_nor2b_1``
    * - Hold repair on the new paths, mainly scan shift between neighbours
      - up to 40
      - delay cells, buffers
+   * - Scan enable and reset nets that are full, one buffer each
+     - a few
+     - buffers
    * - Total
-     - about 350 to 360
+     - about 400
      -
 
 Release 1.4 placed 35,467 cells (S21), so ECO 1 adds about 1%. The flops are
 scan flops from the start, since the netlist that the ECO edits is already
-scan-stitched.
+scan-stitched. Every net has at most 8 loads, the Liberty limit, and the tree
+nets of the clocks, resets and ``scan_en`` are kept as they are.
 
 Placement
 ~~~~~~~~~
 
 New cells are placed next to the logic that they serve, in free sites, and
 no start cell moves. The fill cells are taken out before placement and put
-back after routing. Each counter bit's gate goes beside its flop: the receive
-counters in the west half (``u_rx``) and ``cnt_flushed`` at the reorder
-channel's west end, the replay counters and ``cnt_tx_packets`` in the east
-half, ``cnt_local`` in the release band. The link-side flops go beside the
-configuration copy of their domain (``u_rx_cfg``, ``u_tx_cfg``) and the
-hclk-side flops and the decode beside the register port in the south-west.
-The core is 53% utilized (S21), so every such area has free sites within a
-few rows. The detailed placer legalizes the new cells with every start cell
-locked.
+back after routing. Each counter bit's gate goes beside its flop. All
+sixteen counters were placed in the south-west beside the register port,
+which copies them (S21: the receive counters about x 190 um, y 184 um,
+``cnt_flushed`` at x 281, y 426, the replay counters at x 420, y 149,
+``cnt_tx_packets`` and ``cnt_local`` at x 344 to 536, y 260 to 286). The
+link-side flops go beside the configuration copy of their domain
+(``u_rx_cfg`` at x 337, y 431, ``u_tx_cfg`` at x 479, y 442), and the
+hclk-side flops and the decode beside the register port. The transmit
+``clear_now`` net so spans about 0.4 mm. The core is 53% utilized (S21), so
+every such area has free sites within a few rows. The detailed placer
+legalizes the new cells with every start cell locked.
 
 Frozen scope
 ~~~~~~~~~~~~
@@ -1857,9 +1872,12 @@ the release 1.4 routed database:
      - The change is inside the block. No port is added, and the register
        port keeps its pins, so integration sees the same abstract.
    * - ``clock_tree``
-     - No tree cell is added, moved or resized. The sixteen new flops join
-       leaf nets of their own clocks, and are listed under ``except`` with
-       that reason.
+     - No tree cell is added, moved or resized. The twenty new flops join
+       leaf nets of the always-on tree of their reference flop (``cfg_ack``
+       of the domain's configuration copy, or ``rx_cfg_req`` of the register
+       port), found by tracing that flop's clock pin back to its tree's root.
+       A gated leaf has a clock gate as its root and is never taken. Only a
+       leaf with fewer than 8 sinks is taken.
    * - Layers TopMetal1, TopMetal2 and their vias
      - They carry only the power grid. New nets need Metal1 to Metal5, and
        the router may reroute neighbours up to Metal5.
@@ -1870,8 +1888,9 @@ Effects
 - Insertion and skew. No tree cell is added. Each new flop loads a leaf net
   of its own clock by one clock pin (about 2 fF), a few picoseconds on that
   leaf. The 120 MHz grade keeps 0.089 ns of insertion margin in ``shift``
-  (S21), so each new flop is hung on the nearest leaf of its clock, and the
-  clock check measures every clock pin in every mode again.
+  (S21), so each new flop is hung on the nearest always-on leaf of its clock
+  with room, and the clock check measures every clock pin in every mode
+  again.
 - Hold. The synchronizer and handshake paths run flop to flop in one clock,
   and ``clear_now`` reaches the counters from an always-on flop that is
   balanced with the gated leaves. The scan paths of the new flops join
@@ -1880,17 +1899,25 @@ Effects
 - Setup. A counter's next-state path gains one gate of about 0.1 ns at the
   slow corner. The counters are short saturating adders and sit far from the
   binding paths.
-- Scan. The sixteen flops join a chain of their own clock domain at their
-  nearest neighbour: the new flop is spliced between a flop of that chain
-  and its successor, so the chains stay within one domain and their lengths
-  grow by one or two. The chain list, the scan shift simulation and shift
-  timing include them.
-- Idle power. The sixteen flops are always on, like the other handshake
+- Scan. The twenty flops join the chains of their own clock domain, in
+  turn over that domain's chains: each new flop is spliced between the flop
+  of its chain nearest to it and that flop's successor. The receive chains
+  grow by 2, the transmit chains by 1 or 2, and the single ``hclk`` chain by
+  8. The chain list, the scan shift simulation and shift timing include
+  them.
+- Idle power. The twenty flops are always on, like the other handshake
   flops and the register port's bus interface. At about 5.1 uW per flop at
-  120 MHz and 2.1 uW at 50 MHz they add about 0.06 mW to the 3.483 mW idle
-  figure of S21, which stays below the 3.654 mW limit and near 10% of full
-  load. Flops behind clock gates stay above 90%: 16 always-on flops among
-  about 7,000.
+  120 MHz (12 flops) and 2.1 uW at 50 MHz (8 flops) they add about 0.08 mW to
+  the 3.483 mW idle figure of S21, which stays below the 3.654 mW limit and
+  near 10% of full load. Flops behind clock gates stay above 90%: 20
+  always-on flops among about 6,700.
+
+``make signoff`` builds release 1.4's layout, then the ECO on it, and runs
+the sign-off command and the project's own scripts on both: clock
+controller, scan shift, four-state reset, gating, clock, power and idle
+ratio, and cell breakdown. The hand-off views of the ECO design (GDS, LEF,
+Liberty, netlist, SPEF, SDC and the chain list) are written from the ECO
+database.
 
 Goals
 ~~~~~
@@ -1907,7 +1934,7 @@ the figures of the frozen check:
      - Derivation
    * - ``cells_added``
      - at most 450
-     - about 360 by the table above, and 25% for repair
+     - about 400 by the table above, and 10% for hold repair
    * - ``cells_resized``
      - at most 100
      - setup repair on the counter paths only, which have margin
