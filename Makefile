@@ -21,6 +21,7 @@ include model/model.mk
 include scripts/own.mk
 include scripts/power.mk
 include scripts/clock.mk
+include eco/eco.mk
 
 # SIGN-OFF
 ci-function:

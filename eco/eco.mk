@@ -1,0 +1,85 @@
+# ECO 1
+# The counter clear is a late change to the 120 MHz grade: rtl/ and tb/ stay as released, and the
+# change is applied to copies in the build folder. The bench then runs on the patched copies.
+ECO1_BUILD := $(ROOT)/build/eco1
+ECO1_SRC := $(ECO1_BUILD)/src
+ECO1_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO1_TB_RUNS := $(TB_RUNS) counter_clear
+
+.PHONY: eco1-sources eco1-sim eco1-sim-all eco1-synth eco1 ci-function-eco1
+
+$(ECO1_SRC)/applied: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO1_PATCHES)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+eco1-sources: $(ECO1_SRC)/applied
+
+ECO1_BENCH = TB_BUILD=build/eco1/tb \
+    TB_RTL="$(ECO1_SRC)/rtl/rpt_pkg.sv $(filter-out %/rpt_pkg.sv,$(sort $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(wildcard rtl/*.sv))))" \
+    TB_FILES="$(patsubst tb/%,$(ECO1_SRC)/tb/%,$(TB_FILES))" TB_RUNS="$(ECO1_TB_RUNS)"
+
+# TEST and SEED pick a run as for the released bench.
+eco1-sim: eco1-sources
+	$(MAKE) sim $(ECO1_BENCH)
+
+eco1-sim-all: eco1-sources
+	$(MAKE) sim-all $(ECO1_BENCH)
+
+# RESYNTHESIS
+# The patched RTL is synthesized as the released RTL is, for the equivalence check's reference and for
+# the names of the new registers, which the ECO gives its new flops.
+ECO1_SYNTH := $(ECO1_BUILD)/synth
+ECO1_RTL_FILES = $(ECO1_SRC)/rtl/rpt_pkg.sv $(filter-out %/rpt_pkg.sv,$(sort $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(wildcard rtl/*.sv))))
+
+# The copy is remade whenever a patch changes, so the stamp goes by the patched RTL's content.
+$(ECO1_BUILD)/stamps/synth: eco/rtl.patch $(wildcard rtl/*.sv) $(SYNTH_INPUTS) $(GRADE_SDC) FORCE
+	$(MAKE) eco1-sources
+	@mkdir -p $(dir $@)
+	@cat $(ECO1_RTL_FILES) $(SYNTH_INPUTS) $(GRADE_SDC) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO1_SYNTH)/dunmore_rpt.v: $(ECO1_BUILD)/stamps/synth
+	@mkdir -p $(ECO1_SYNTH)
+	rm -rf $(ECO1_SYNTH)/stages
+	DESIGN_NAME=dunmore_rpt SYNTH_OUT=$(ECO1_SYNTH) SYNTH_SDC=$(GRADE_SDC) \
+	RTL_FILES="$(ECO1_RTL_FILES)" $(SYNTH_CMD) > $(ECO1_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO1_SYNTH)/synth.log; exit 1)
+	@grep -E "^(cells|registers|area|worst slack) " $(ECO1_SYNTH)/synth.log
+
+eco1-synth: $(ECO1_SYNTH)/dunmore_rpt.v
+
+# LAYOUT
+# The ECO edits the final routed layout of the 120 MHz grade, timed on the parasitics that sign-off
+# extracted from it for the hand-off. Its result is a layout variant of its own, finished by the
+# flow's final report and GDS merge like the timing ECO's.
+ECO1_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/dunmore_rpt/eco1
+ECO1_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/dunmore_rpt/eco1
+ECO1_HOLD_MARGIN := $(ECO_HOLD_MARGIN_120)
+ORFS_ECO1 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(ORFS_CONFIG) WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=eco1 \
+            OPENROAD_EXE=$(PNR_EXE)
+
+$(ECO1_BUILD)/stamps/eco: flow/eco1.tcl flow/constraints_after_tree.tcl $(GRADE_SDC) FORCE
+	@mkdir -p $(dir $@)
+	@(cat $(filter-out FORCE,$^); echo $(ECO1_HOLD_MARGIN)) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/dunmore_rpt_slow.spef $(HANDOFF)/dunmore_rpt_fast.spef \
+                              $(ECO1_SYNTH)/dunmore_rpt.v $(ECO1_BUILD)/stamps/eco
+	@test "$(CONFIG_KEY)" = 120 || { echo "ECO 1 is made on the 120 MHz grade only"; exit 1; }
+	@mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
+	rm -f $@
+	$(ORFS_ECO1) run RUN_SCRIPT=$(ROOT)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1 \
+	    ECO1_INPUT=$(FINAL_RESULTS)/6_final.odb ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) \
+	    ECO1_SPEF_slow=$(HANDOFF)/dunmore_rpt_slow.spef ECO1_SPEF_fast=$(HANDOFF)/dunmore_rpt_fast.spef \
+	    ECO1_SYNTH_NETLIST=$(ECO1_SYNTH)/dunmore_rpt.v ECO1_CHAINS_IN=$(FLOW_RESULTS)/scan_chains.txt
+	$(LAYOUT_LOG_CHECK) $(ECO1_LOGS)/6_0_eco1.log || { rm -f $@; exit 1; }
+	@grep -q '^ECO1 after' $(ECO1_LOGS)/6_0_eco1.log || { rm -f $@; exit 1; }
+	@grep -E '^ECO1' $(ECO1_LOGS)/6_0_eco1.log
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO1) do-6_report do-gds
+
+eco1: $(ECO1_RESULTS)/6_final.gds
