@@ -51,9 +51,10 @@ $(ECO1_SYNTH)/dunmore_rpt.v: $(ECO1_BUILD)/stamps/synth
 eco1-synth: $(ECO1_SYNTH)/dunmore_rpt.v
 
 # LAYOUT
-# The ECO edits the final routed layout of the 120 MHz grade, timed on the parasitics that sign-off
-# extracted from it for the hand-off. Its result is a layout variant of its own, finished by the
-# flow's final report and GDS merge like the timing ECO's.
+# The ECO edits the release layout of the 120 MHz grade, timed on the parasitics that sign-off
+# extracts from it. Its result is a layout variant of its own, finished by the flow's final report
+# and GDS merge like the timing ECO's.
+RELEASE_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/dunmore_rpt/$(RELEASE_VARIANT)
 ECO1_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/dunmore_rpt/eco1
 ECO1_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/dunmore_rpt/eco1
 ECO1_HOLD_MARGIN := $(ECO_HOLD_MARGIN_120)
@@ -66,18 +67,26 @@ $(ECO1_BUILD)/stamps/eco: flow/eco1.tcl flow/constraints_after_tree.tcl $(GRADE_
 	@(cat $(filter-out FORCE,$^); echo $(ECO1_HOLD_MARGIN)) | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(ECO1_RESULTS)/6_1_fill.odb: $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/dunmore_rpt_slow.spef $(HANDOFF)/dunmore_rpt_fast.spef \
+$(ECO1_BUILD)/start/slow.spef: $(RELEASE_RESULTS)/6_final.gds
+	rm -rf $(ECO1_BUILD)/start
+	mkdir -p $(ECO1_BUILD)/start
+	signoff run signoff/dunmore_rpt.toml --only parasitics -D variant=$(RELEASE_VARIANT) --out $(ECO1_BUILD)/start/signoff -j 8 \
+	    > $(ECO1_BUILD)/start/signoff.log 2>&1 || { tail -20 $(ECO1_BUILD)/start/signoff.log; exit 1; }
+	cp $(ECO1_BUILD)/start/signoff/parasitics/fast_*.spef $(ECO1_BUILD)/start/fast.spef
+	cp $(ECO1_BUILD)/start/signoff/parasitics/slow_*.spef $@
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(RELEASE_RESULTS)/6_final.gds $(ECO1_BUILD)/start/slow.spef \
                               $(ECO1_SYNTH)/dunmore_rpt.v $(ECO1_BUILD)/stamps/eco
-	@test "$(CONFIG_KEY)" = 120 || { echo "ECO 1 is made on the 120 MHz grade only"; exit 1; }
+	@test "$(GRADE)$(DERIVATIVE)" = 120 || { echo "ECO 1 is made on the 120 MHz grade only"; exit 1; }
 	@mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
 	rm -f $@
 	$(ORFS_ECO1) run RUN_SCRIPT=$(ROOT)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1 \
-	    ECO1_INPUT=$(FINAL_RESULTS)/6_final.odb ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) \
-	    ECO1_SPEF_slow=$(HANDOFF)/dunmore_rpt_slow.spef ECO1_SPEF_fast=$(HANDOFF)/dunmore_rpt_fast.spef \
+	    ECO1_INPUT=$(RELEASE_RESULTS)/6_final.odb ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) \
+	    ECO1_SPEF_slow=$(ECO1_BUILD)/start/slow.spef ECO1_SPEF_fast=$(ECO1_BUILD)/start/fast.spef \
 	    ECO1_SYNTH_NETLIST=$(ECO1_SYNTH)/dunmore_rpt.v ECO1_CHAINS_IN=$(FLOW_RESULTS)/scan_chains.txt
 	$(LAYOUT_LOG_CHECK) $(ECO1_LOGS)/6_0_eco1.log || { rm -f $@; exit 1; }
 	@grep -q '^ECO1 after' $(ECO1_LOGS)/6_0_eco1.log || { rm -f $@; exit 1; }
-	@grep -E '^ECO1' $(ECO1_LOGS)/6_0_eco1.log
+	@grep -E '^ECO1 (edits|changes|before|after)' $(ECO1_LOGS)/6_0_eco1.log
 
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO1) do-6_report do-gds
