@@ -11,6 +11,13 @@ locked limits, the supply feed points and the build folder alone, and it keeps d
 
     python3 scripts/grade_config.py --derivative compact --out-config signoff/dunmore_rpt_compact.toml
 
+An ECO is the 120 MHz grade's layout changed by a script. Its configuration differs in the locked
+limits, the design description (the patched copies of the RTL and the bench), the final layout and
+the resynthesized netlist, and adds the ECO's own sections from eco/NAME.toml:
+
+    python3 scripts/grade_config.py --eco eco1 --out-config signoff/dunmore_rpt_eco1.toml \
+        --out-design design_eco1.json
+
 The period comes from constraints/grades.tcl. Every replacement must match the number of places it
 was written for, so a change to the 120 MHz files that this script does not know stops it.
 """
@@ -76,6 +83,28 @@ def derivative_config(text, name):
     return header + text
 
 
+def eco_config(text, name, extra):
+    header = HEADER.replace("and constraints/grades.tcl\n# (make grade-configs)",
+                            f"and eco/{name}.toml\n# (make grade-configs)")
+    text = replace(text, '"signoff/dunmore_rpt.limits.toml"', f'"signoff/dunmore_rpt_{name}.limits.toml"', 1,
+                   "include")
+    text = replace(text, 'design = "design.json"', f'design = "design_{name}.json"', 1, "design")
+    text = replace(text, 'variant = "eco2"', f'variant = "{name}"', 1, "final layout")
+    text = replace(text, 'synth = "$build/synth/dunmore_rpt.v"', f'synth = "build/{name}/synth/dunmore_rpt.v"', 1,
+                   "synthesized netlist")
+    return header + text + "\n" + extra
+
+
+def eco_design(data, name, runs):
+    source = f"build/{name}/src/"
+    for files in (data["files"], data["bench"]["files"]):
+        if not files or not all(path.startswith(("rtl/", "tb/")) for path in files):
+            fail("design.json: a source or bench file lies outside rtl/ and tb/")
+        files[:] = [source + path for path in files]
+    data["bench"]["plusargs"] += [f"+test={run} +seed=1" for run in runs]
+    return json.dumps(data, indent=2) + "\n"
+
+
 def design(data, grade, base_period, period):
     clocks = [clock for clock in data["clocks"] if clock["port"] in ("rx_clk", "tx_clk")]
     if len(clocks) != 2:
@@ -97,6 +126,7 @@ def main():
     choice = parser.add_mutually_exclusive_group(required=True)
     choice.add_argument("--grade")
     choice.add_argument("--derivative", choices=["compact"])
+    choice.add_argument("--eco", choices=["eco1"])
     parser.add_argument("--grades", default="constraints/grades.tcl")
     parser.add_argument("--config", default="signoff/dunmore_rpt.toml")
     parser.add_argument("--design", default="design.json")
@@ -112,7 +142,24 @@ def main():
         print(f"grade config: the {args.derivative} derivative written to {args.out_config}")
         return
     if not args.out_design:
-        fail("a grade needs --out-design")
+        fail("a grade or an ECO needs --out-design")
+
+    if args.eco:
+        with open(f"eco/{args.eco}.toml") as handle:
+            extra = handle.read()
+        runs = re.findall(r"^# bench run: (\w+)$", extra, re.M)
+        if not runs:
+            fail(f"eco/{args.eco}.toml names no bench run of its own ('# bench run: NAME')")
+        with open(args.config) as handle:
+            config_text = eco_config(handle.read(), args.eco, extra)
+        with open(args.design) as handle:
+            design_text = eco_design(json.load(handle), args.eco, runs)
+        with open(args.out_config, "w") as handle:
+            handle.write(config_text)
+        with open(args.out_design, "w") as handle:
+            handle.write(design_text)
+        print(f"grade config: {args.eco} written to {args.out_config} and {args.out_design}")
+        return
 
     table = periods(args.grades)
     if BASE_GRADE not in table or args.grade not in table or args.grade == BASE_GRADE:
