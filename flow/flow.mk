@@ -8,6 +8,8 @@ FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/dunmore_rpt/base
 # first round's, which starts from the base variant's.
 ECO_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/dunmore_rpt/eco
 FINAL_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/dunmore_rpt/$(FINAL_VARIANT)
+# An ECO writes the chain list of its own layout.
+FINAL_CHAINS = $(if $(ECO),$(FINAL_RESULTS),$(FLOW_RESULTS))/scan_chains.txt
 FLOW_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/dunmore_rpt/base
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 SYNTH_DIR := $(FLOW_BUILD)/synth

@@ -35,17 +35,37 @@ endif
 export DERIVATIVE
 DERIVATIVE_MK := $(if $(DERIVATIVE),$(GRADE_PROJECT)/flow/$(DERIVATIVE).mk)
 
+# ECOS
+# An ECO is a late change to the 120 MHz grade's released layout, made by a script on its final
+# database (eco/). ECO=eco1 selects it: the final layout, the hand-off views, the checks' build
+# folders and the sign-off configuration are then the ECO's, while the flow's own stages stay those
+# of the 120 MHz grade, whose final layout is the ECO's start.
+ECOS := eco1
+ECO ?=
+ifneq ($(ECO),)
+ifeq ($(filter $(ECO),$(ECOS)),)
+$(error ECO is '$(ECO)', and must be empty or one of $(ECOS))
+endif
+ifneq ($(GRADE)$(DERIVATIVE),120)
+$(error $(ECO) is made on the 120 MHz grade only, and GRADE is $(GRADE) with DERIVATIVE '$(DERIVATIVE)')
+endif
+endif
+export ECO
+
 # A configuration is a grade or a derivative. CONFIG_KEY names it in per-configuration settings, and
 # GRADE_MAKE_ARGS are the make arguments that select it. The 120 MHz grade keeps the folders and names
 # of release 1.1.
 CONFIG_KEY := $(or $(DERIVATIVE),$(GRADE))
-GRADE_MAKE_ARGS := $(if $(DERIVATIVE),DERIVATIVE=$(DERIVATIVE),$(if $(filter 120,$(GRADE)),,GRADE=$(GRADE)))
-GRADE_SUFFIX := $(if $(filter 120,$(CONFIG_KEY)),,_$(CONFIG_KEY))
+GRADE_MAKE_ARGS := $(if $(DERIVATIVE),DERIVATIVE=$(DERIVATIVE),$(if $(filter 120,$(GRADE)),,GRADE=$(GRADE)))$(if $(ECO),ECO=$(ECO))
+GRADE_SUFFIX := $(if $(filter 120,$(CONFIG_KEY)),,_$(CONFIG_KEY))$(if $(ECO),_$(ECO))
 GRADE_BUILD := $(GRADE_PROJECT)/build$(if $(DERIVATIVE),/$(DERIVATIVE),$(if $(filter 120,$(GRADE)),,/grade_$(GRADE)))
+# The checks, the bench and the power runs of an ECO have folders of their own.
+CONFIG_BUILD := $(GRADE_BUILD)$(if $(ECO),/$(ECO))
 GRADE_SIGNOFF_NAME := dunmore_rpt$(GRADE_SUFFIX)
 # Every configuration's timing ECO runs a second round on the first round's extracted layout
-# (flow/flow.mk), and that round's variant is the final layout.
-FINAL_VARIANT := eco2
+# (flow/flow.mk), and that round's variant is the release layout. An ECO's variant is its own.
+RELEASE_VARIANT := eco2
+FINAL_VARIANT := $(or $(ECO),$(RELEASE_VARIANT))
 GRADE_SIGNOFF_CONFIG := signoff/$(GRADE_SIGNOFF_NAME).toml
 
 # A constraint file that stands alone, for the flow's own copies and the hand-off: the grade's period

@@ -3,8 +3,8 @@
 # session with several corners gives the fast view the slow clock-to-output. Parasitics and timing
 # views are written into the work folder and moved into the hand-off folder once they are complete
 # and checked.
-HANDOFF := $(FLOW_BUILD)/handoff
-HANDOFF_WORK := $(FLOW_BUILD)/handoff_work
+HANDOFF := $(FLOW_BUILD)/handoff$(if $(ECO),_$(ECO))
+HANDOFF_WORK := $(FLOW_BUILD)/handoff_work$(if $(ECO),_$(ECO))
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture
 HANDOFF_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/handoff.tcl HANDOFF_ODB=$(FINAL_RESULTS)/6_final.odb
@@ -88,7 +88,7 @@ CHAIN_LIST := $(FLOW_PROJECT)/scripts/chain_list.py
 
 $(HANDOFF)/dunmore_rpt_scan_chains.txt: $(FINAL_RESULTS)/6_final.gds $(CHAIN_LIST) $(FLOW_PROJECT)/scripts/netlist_reader.py
 	@mkdir -p $(HANDOFF)
-	python3 $(CHAIN_LIST) --netlist $(FINAL_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt --out $@
+	python3 $(CHAIN_LIST) --netlist $(FINAL_RESULTS)/6_final.v --chains $(FINAL_CHAINS) --out $@
 
 # LAYOUT AND NETLIST
 $(HANDOFF)/dunmore_rpt.gds $(HANDOFF)/dunmore_rpt.v: $(HANDOFF)/dunmore_rpt.%: $(FINAL_RESULTS)/6_final.gds
@@ -100,9 +100,9 @@ $(HANDOFF)/dunmore_rpt.gds $(HANDOFF)/dunmore_rpt.v: $(HANDOFF)/dunmore_rpt.%: $
 # each folder gets a manifest that names its configuration, checks the LEF's die and the SDC's link
 # period against it, and lists a checksum of every view.
 HANDOFF_MANIFEST := $(FLOW_PROJECT)/scripts/handoff_manifest.py
-HANDOFF_CONFIGURATION := $(if $(DERIVATIVE),$(DERIVATIVE) derivative,$(GRADE) MHz grade)
+HANDOFF_CONFIGURATION := $(if $(DERIVATIVE),$(DERIVATIVE) derivative,$(GRADE) MHz grade)$(if $(ECO), with ECO 1 (COUNTER_CLEAR, ID 0x52505402))
 HANDOFF_DIE = $(shell sed -n 's/^export DIE_AREA = //p' $(CONFIG_MK) $(DERIVATIVE_MK) | tail -1)
-HANDOFF_COMMIT = $(shell git -C $(FLOW_PROJECT) rev-parse --short=7 HEAD)$(if $(shell git -C $(FLOW_PROJECT) status --porcelain -- rtl constraints flow tools),+local changes)
+HANDOFF_COMMIT = $(shell git -C $(FLOW_PROJECT) rev-parse --short=7 HEAD)$(if $(shell git -C $(FLOW_PROJECT) status --porcelain -- rtl constraints flow tools eco),+local changes)
 
 $(HANDOFF)/dunmore_rpt_views.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(HANDOFF_MANIFEST) FORCE
 	python3 $(HANDOFF_MANIFEST) --folder $(HANDOFF) --configuration "$(HANDOFF_CONFIGURATION)" \

@@ -4,7 +4,7 @@ CLOCK_SCRIPT := $(CLOCK_PROJECT)/scripts/clock_check.tcl
 CLOCK_CASE := $(CLOCK_PROJECT)/tests/cases/clock_late_branch
 CLOCK_SHIFT_CASE := $(CLOCK_PROJECT)/tests/cases/clock_shift_trees
 CLOCK_SCAN_CASE := $(CLOCK_PROJECT)/tests/cases/clock_scan_late
-CLOCK_BUILD ?= $(GRADE_BUILD)/clock
+CLOCK_BUILD ?= $(CONFIG_BUILD)/clock
 
 # LAYOUT
 # The routed DEF is never a prerequisite, because the flow has a rule that would then build it.
@@ -14,7 +14,7 @@ CLOCK_DEF ?= $(GRADE_BUILD)/flow/results/ihp-sg13g2/dunmore_rpt/$(FINAL_VARIANT)
 
 # The synthesized netlist tells the cells that the layout added on a hold path from those of
 # synthesis. It is never a prerequisite either.
-CLOCK_SYNTH_NETLIST ?= $(GRADE_BUILD)/flow/synth/dunmore_rpt.v
+CLOCK_SYNTH_NETLIST ?= $(if $(ECO),$(CONFIG_BUILD)/synth,$(GRADE_BUILD)/flow/synth)/dunmore_rpt.v
 
 # CORNERS, MODES AND LIMITS
 CLOCK_CORNERS ?= slow typ fast

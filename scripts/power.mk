@@ -4,7 +4,7 @@ include $(POWER_PROJECT)/flow/grade.mk
 
 POWER_SCRIPTS := $(POWER_PROJECT)/scripts
 POWER_CASES := $(POWER_PROJECT)/tests/cases
-POWER_BUILD ?= $(GRADE_BUILD)/power
+POWER_BUILD ?= $(CONFIG_BUILD)/power
 POWER_RUNS := workload idle
 POWER_IDLE_LIMIT := 0.15
 
@@ -18,14 +18,14 @@ POWER_SEED := 1
 
 # The commit of a run, marked when the files that make its figures differ from it.
 POWER_COMMIT = $(shell git -C $(POWER_PROJECT) rev-parse --short=7 HEAD)$(if $(shell git -C $(POWER_PROJECT) \
-    status --porcelain -- scripts tb tests/models constraints tools),+local changes)
+    status --porcelain -- scripts tb tests/models constraints tools eco),+local changes)
 
 .PHONY: power-activity power-ratio power-ratio-fault power-classes power-classes-fault power-result power-result-fault
 
 # ACTIVITY
 power-activity:
 	@test -n "$(TB_FOUR_STATE_RUN)" || { echo "TB_FOUR_STATE_RUN is not set by the tools make include"; exit 1; }
-	bash $(POWER_SCRIPTS)/power_sources.sh $(POWER_NETLIST) $(POWER_BUILD)/sim
+	bash $(POWER_SCRIPTS)/power_sources.sh $(POWER_NETLIST) $(POWER_BUILD)/sim $(POWER_PROJECT)/design$(if $(ECO),_$(ECO)).json
 	echo "$(POWER_COMMIT)" > $(POWER_BUILD)/sim/commit
 	@for run in $(POWER_RUNS); do \
 	    rm -rf $(POWER_BUILD)/$$run; \

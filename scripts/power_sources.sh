@@ -4,6 +4,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 
 netlist=$1
 out=$2
+# The bench of an ECO is the patched copy that its design description names.
+design=${3:-$root/design.json}
 [ -f "$netlist" ] || { echo "power: no netlist $netlist"; exit 1; }
 mkdir -p "$out"
 netlist=$(realpath "$netlist")
@@ -76,7 +78,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
   ls "$root"/tests/models/sg13g2_*.v
   echo "$netlist"
   python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
-    "$root/design.json" | sed "s|^|$root/|"
+    "$design" | sed "s|^|$root/|"
   echo "$out/power_top.sv"
 } > "$out/files.f"
 
