@@ -183,7 +183,42 @@ def shown(value):
     return value
 
 
-def compare(reference, candidate):
+# ACCEPTED DIFFERENCES
+def allowed_values(text):
+    port, separator, values = text.partition("=")
+    reference_value, colon, candidate_value = values.partition(":")
+    digits = set("0123456789abcdefABCDEF_")
+    if not (port and separator and colon and reference_value and candidate_value) or \
+            set(reference_value + candidate_value) - digits:
+        raise argparse.ArgumentTypeError(f"{text} is not PORT=REFERENCE:CANDIDATE in hex")
+    return port, int(reference_value.replace("_", ""), 16), int(candidate_value.replace("_", ""), 16)
+
+
+# Each entry holds a signal, its two values as bit strings of its width and a count.
+def accepted_entries(allows, scope, traces):
+    entries = []
+    for port, reference_value, candidate_value in allows:
+        name = f"{scope}.{port}" if scope else port
+        for trace in traces:
+            if name not in trace.widths:
+                raise TraceError(f"allowed signal {name} is not in the {trace.label} trace")
+        width = traces[0].widths[name]
+        for value in (reference_value, candidate_value):
+            if value >= 1 << width:
+                raise TraceError(f"allowed value {value:x} does not fit the {width} bits of {name}")
+        entries.append({"port": port, "name": name, "reference": format(reference_value, f"0{width}b"),
+                        "candidate": format(candidate_value, f"0{width}b"), "count": 0})
+    return entries
+
+
+def accepted_entry(entries, name, left, right):
+    for entry in entries:
+        if entry["name"] == name and entry["reference"] == left and entry["candidate"] == right:
+            return entry
+    return None
+
+
+def compare(reference, candidate, entries):
     only_reference = sorted(set(reference.widths) - set(candidate.widths))
     only_candidate = sorted(set(candidate.widths) - set(reference.widths))
     if only_reference:
@@ -219,10 +254,17 @@ def compare(reference, candidate):
                 length = max(len(left), len(right))
                 left = left + ["none"] * (length - len(left))
                 right = right + ["none"] * (length - len(right))
-                index = next(i for i in range(length) if left[i] != right[i])
-                raise TraceDifference(f"{changes + index} changes equal, then {name} differs at "
-                                      f"{time * reference.timescale:.3f} ns: reference {shown(left[index])}, "
-                                      f"candidate {shown(right[index])}")
+                for index in range(length):
+                    if left[index] == right[index]:
+                        continue
+                    entry = accepted_entry(entries, name, left[index], right[index])
+                    if entry is None:
+                        accepted = sum(counted["count"] for counted in entries)
+                        equal = f"equal with {accepted} accepted" if entries else "equal"
+                        raise TraceDifference(f"{changes + index} changes {equal}, then {name} differs at "
+                                              f"{time * reference.timescale:.3f} ns: reference {shown(left[index])}, "
+                                              f"candidate {shown(right[index])}")
+                    entry["count"] += 1
             changes += len(left)
 
         for name, values in reference_values.items():
@@ -242,6 +284,10 @@ def main():
     parser.add_argument("candidate")
     parser.add_argument("--scope", help="hierarchy of the compared ports, such as trace_top.tb.dut")
     parser.add_argument("--ports", nargs="+", help="compare these signals of the scope alone")
+    parser.add_argument("--allow", action="append", default=[], type=allowed_values,
+                        metavar="PORT=REFERENCE:CANDIDATE",
+                        help="accept a difference of PORT only where the reference holds the one hex value "
+                             "and the candidate the other, and count it")
     arguments = parser.parse_args()
     selected = None
     if arguments.ports:
@@ -256,7 +302,8 @@ def main():
                 missing = sorted(selected - set(trace.widths))
                 if missing:
                     raise TraceError(f"signal {missing[0]} is not in the {trace.label} trace")
-        signals, changes = compare(reference, candidate)
+        entries = accepted_entries(arguments.allow, arguments.scope, (reference, candidate))
+        signals, changes = compare(reference, candidate, entries)
     except TraceDifference as error:
         print(f"differs: {error}")
         return 1
@@ -266,6 +313,12 @@ def main():
     if changes == 0:
         print(f"not compared: no value changes in {signals} signals")
         return 1
+    if entries:
+        accepted = " and ".join(f"{entry['count']} accepted difference{'' if entry['count'] == 1 else 's'} of "
+                                f"{entry['port']} (reference {shown(entry['reference'])}, "
+                                f"candidate {shown(entry['candidate'])})" for entry in entries)
+        print(f"{signals} signals, {changes} changes, equal with {accepted}")
+        return 0
     print(f"{signals} signals, {changes} changes, identical")
     return 0
 

@@ -9,6 +9,8 @@ periods=
 runs=
 jobs=8
 seed=1
+reference_list=
+allowed=()
 while [ $# -gt 0 ]; do
   case $1 in
     --reference) reference=$2; shift 2 ;;
@@ -17,6 +19,8 @@ while [ $# -gt 0 ]; do
     --periods) periods=$2; shift 2 ;;
     --runs) runs=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
+    --reference-sources) reference_list=$2; shift 2 ;;
+    --allow) allowed+=("$2"); shift 2 ;;
     --) shift; break ;;
     *) echo "TRACE FAIL: unknown option $1"; exit 1 ;;
   esac
@@ -27,6 +31,27 @@ bench_sources=("$@")
 [ ${#bench_sources[@]} -gt 0 ] || { echo "TRACE FAIL: no testbench sources given"; exit 1; }
 for file in "${bench_sources[@]}"; do
   [ -f "$file" ] || { echo "TRACE FAIL: no testbench source $file"; exit 1; }
+done
+
+# The reference side takes the testbench sources after -- unless a list file names its own, one a
+# line, for a change that also changes the bench.
+reference_sources=("${bench_sources[@]}")
+if [ -n "$reference_list" ]; then
+  [ -f "$reference_list" ] || { echo "TRACE FAIL: no reference source list $reference_list"; exit 1; }
+  reference_list=$(realpath "$reference_list")
+  mapfile -t reference_sources < <(grep -v '^[[:space:]]*$' "$reference_list")
+  [ ${#reference_sources[@]} -gt 0 ] || { echo "TRACE FAIL: no sources in $reference_list"; exit 1; }
+  for file in "${reference_sources[@]}"; do
+    [ -f "$file" ] || { echo "TRACE FAIL: no reference testbench source $file"; exit 1; }
+  done
+fi
+
+# Every comparison takes the accepted differences, given as PORT=REFERENCE:CANDIDATE in hex.
+allow=()
+for pair in "${allowed[@]}"; do
+  [[ $pair =~ ^[A-Za-z_][A-Za-z0-9_]*=[0-9A-Fa-f_]+:[0-9A-Fa-f_]+$ ]] \
+    || { echo "TRACE FAIL: --allow $pair is not PORT=REFERENCE:CANDIDATE in hex"; exit 1; }
+  allow+=(--allow "$pair")
 done
 [ -d "$rtl" ] || { echo "TRACE FAIL: no RTL folder $rtl"; exit 1; }
 rtl=$(realpath "$rtl")
@@ -90,12 +115,14 @@ rtl_sources() {
 
 build() {
   local side=$1 folder=$2 sources stamp
+  shift 2
+  local bench=("$@")
   sources=$(rtl_sources "$folder") || { echo "$sources"; return 1; }
   mkdir -p "$out/$side"
   local command=(verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
                  +define+FUNCTIONAL --top-module trace_top -j 4 -Mdir "$out/$side/obj" -o ../trace_top "$out/trace_top.vlt"
-                 "${bench_sources[@]}" $sources "$out/trace_top.sv")
-  stamp=$({ echo "${command[*]}"; cat "${bench_sources[@]}" $sources "$out/trace_top.sv" "$out/trace_top.vlt"; } | sha256sum)
+                 "${bench[@]}" $sources "$out/trace_top.sv")
+  stamp=$({ echo "${command[*]}"; cat "${bench[@]}" $sources "$out/trace_top.sv" "$out/trace_top.vlt"; } | sha256sum)
   if [ -x "$out/$side/trace_top" ] && [ "$(cat "$out/$side/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "$side build is current"
     return 0
@@ -111,8 +138,8 @@ build() {
 }
 
 # The two builds run side by side with four jobs each.
-build reference "$out/reference/rtl" > "$out/reference.build.txt" 2>&1 & reference_build=$!
-build candidate "$rtl" > "$out/candidate.build.txt" 2>&1 & candidate_build=$!
+build reference "$out/reference/rtl" "${reference_sources[@]}" > "$out/reference.build.txt" 2>&1 & reference_build=$!
+build candidate "$rtl" "${bench_sources[@]}" > "$out/candidate.build.txt" 2>&1 & candidate_build=$!
 status=0
 wait $reference_build || status=1
 wait $candidate_build || status=1
@@ -171,7 +198,7 @@ for period in $periods; do
     reference_verdict=$(bench_verdict "$out/runs/$period/reference/$run")
     candidate_verdict=$(bench_verdict "$out/runs/$period/candidate/$run")
     result=$(python3 "$root/scripts/trace_compare.py" "$out/runs/$period/reference/$run.vcd" \
-             "$out/runs/$period/candidate/$run.vcd" --scope trace_top.tb.dut --ports $reference_ports 2>&1) \
+             "$out/runs/$period/candidate/$run.vcd" --scope trace_top.tb.dut --ports $reference_ports "${allow[@]}" 2>&1) \
       && compared=1 || compared=0
     printf '%-10s %-7s %-10s %-10s %s\n' "$run" "$period" "${reference_verdict#BENCH }" \
       "${candidate_verdict#BENCH }" "$result" >> "$summary"
@@ -185,6 +212,7 @@ for period in $periods; do
   done
 done
 echo "reference $commit, candidate $rtl" >> "$summary"
+[ -z "$reference_list" ] || echo "reference testbench from $reference_list" >> "$summary"
 
 if [ -z "$first_failure" ]; then
   echo "TRACE PASS" >> "$summary"
