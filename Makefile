@@ -144,7 +144,7 @@ grade-configs-fault:
 	@echo "grade configuration fails on an unknown period and on a stale copy as expected"
 
 # OWN CHECKS ON BAD INPUTS
-check-own-faults: grade-configs-fault check-layout-fault handoff-manifest-fault occ-check occ-check-fault occ-result-fault power-result-fault reset-check-fault gating-check-fault scan-check-fault clock-check-fault cell-breakdown-fault chain-list-fault view-check-fault trace-compare-fault
+check-own-faults: grade-configs-fault check-layout-fault handoff-manifest-fault occ-check occ-check-fault occ-result-fault power-result-fault reset-check-fault gating-check-fault scan-check-fault clock-check-fault cell-breakdown-fault chain-list-fault view-check-fault trace-compare-fault trace-compare-allow-fault
 
 clean:
 	rm -rf $(BUILD)/*

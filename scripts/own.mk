@@ -190,8 +190,11 @@ TRACE_PERIODS := $(shell sed -n 's/^set link_grade_periods {\(.*\)}$$/\1/p' $(CH
                    xargs -n 2 | awk '{ print $$2 }')
 TRACE_SOURCES = $(abspath $(TB_SRAM_MODELS) $(TB_CELL_MODELS) $(TB_FILES))
 TRACE_CASE := $(CHECK_CASES)/trace_compare_bad
+TRACE_ALLOW_CASE := $(CHECK_CASES)/trace_compare_allow_bad
+TRACE_ALLOW_BUILD := $(TRACE_BUILD)/allow_fault
+TRACE_ALLOW_ARGS := --scope trace_top.tb.dut --ports hclk haddr hrdata --allow hrdata=52505401:52505402
 
-.PHONY: trace-compare trace-compare-fault
+.PHONY: trace-compare trace-compare-fault trace-compare-allow-fault
 
 trace-compare:
 	bash $(CHECK_SCRIPTS)/trace_compare.sh --reference $(TRACE_REFERENCE) --rtl $(TRACE_RTL) --out $(TRACE_BUILD) \
@@ -207,3 +210,24 @@ trace-compare-fault:
 	    grep -qxF -- "$$line" $(TRACE_BUILD)/fault.log || { echo "trace compare missed: $$line"; exit 1; }; \
 	done < $(TRACE_CASE)/expected.txt
 	@echo "trace compare fails on trace_compare_bad as expected"
+
+# hrdata differs once by the accepted pair of ID values and later by another value, which must be the
+# difference reported. Cut before the second read, the pair must pass with one accepted difference.
+trace-compare-allow-fault:
+	@mkdir -p $(TRACE_ALLOW_BUILD)
+	! python3 $(CHECK_SCRIPTS)/trace_compare.py $(TRACE_ALLOW_CASE)/reference.vcd $(TRACE_ALLOW_CASE)/candidate.vcd \
+	    $(TRACE_ALLOW_ARGS) > $(TRACE_ALLOW_BUILD)/fault.log
+	@cat $(TRACE_ALLOW_BUILD)/fault.log
+	@while read -r line; do \
+	    grep -qxF -- "$$line" $(TRACE_ALLOW_BUILD)/fault.log || { echo "trace compare missed: $$line"; exit 1; }; \
+	done < $(TRACE_ALLOW_CASE)/expected.txt
+	for side in reference candidate; do \
+	    sed '/^#25000$$/,$$d' $(TRACE_ALLOW_CASE)/$$side.vcd > $(TRACE_ALLOW_BUILD)/$$side.vcd || exit 1; \
+	done
+	python3 $(CHECK_SCRIPTS)/trace_compare.py $(TRACE_ALLOW_BUILD)/reference.vcd $(TRACE_ALLOW_BUILD)/candidate.vcd \
+	    $(TRACE_ALLOW_ARGS) > $(TRACE_ALLOW_BUILD)/cut.log || { cat $(TRACE_ALLOW_BUILD)/cut.log; exit 1; }
+	@cat $(TRACE_ALLOW_BUILD)/cut.log
+	@while read -r line; do \
+	    grep -qxF -- "$$line" $(TRACE_ALLOW_BUILD)/cut.log || { echo "trace compare missed: $$line"; exit 1; }; \
+	done < $(TRACE_ALLOW_CASE)/expected_cut.txt
+	@echo "trace compare accepts the ID pair alone and fails on the other hrdata difference as expected"
