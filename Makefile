@@ -24,7 +24,8 @@ include scripts/clock.mk
 include eco/eco.mk
 
 # SIGN-OFF
-ci-function:
+# An ECO's function checks read the patched copies of the RTL and the bench.
+ci-function: $(if $(ECO),eco1-sources)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 ci-lock:
@@ -39,9 +40,12 @@ signoff-function:
 FINAL := $(FINAL_RESULTS)/6_final
 
 # SIGNOFF_ARGS passes options such as --record or --release to the sign-off command.
-signoff: gds handoff
+# The 120 MHz grade's run goes on to ECO 1, which is made on its final layout and signed off the
+# same way.
+signoff: gds handoff $(if $(ECO),eco1-sources)
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
+	$(if $(ECO)$(filter-out 120,$(CONFIG_KEY)),,$(MAKE) signoff ECO=eco1 || status=1;) \
 	exit $$status
 
 own-checks:
@@ -50,7 +54,7 @@ own-checks:
 	$(MAKE) occ-result
 	$(MAKE) reset-check
 	$(MAKE) reset-check NETLIST=$(FINAL).v
-	$(MAKE) scan-check NETLIST=$(FINAL).v CHAINS=$(FLOW_RESULTS)/scan_chains.txt
+	$(MAKE) scan-check NETLIST=$(FINAL).v CHAINS=$(FINAL_CHAINS)
 	$(MAKE) gating-check NETLIST=$(FINAL).v
 	$(MAKE) clock-check CLOCK_DEF=$(FINAL).def $(foreach corner,slow typ fast,CLOCK_SPEF_$(corner)=$(HANDOFF)/dunmore_rpt_$(corner).spef)
 	$(MAKE) cell-breakdown
@@ -71,7 +75,7 @@ feed-points:
 
 # CLOCK CONTROLLER
 # The controller's bench runs at the grade's link period.
-OCC_ENV = OCC_BUILD=$(BUILD)/occ OCC_PERIOD_PS=$(shell awk 'BEGIN { printf "%d", $(LINK_PERIOD_NS) * 1000 + 0.5 }')
+OCC_ENV = OCC_BUILD=$(CONFIG_BUILD)/occ OCC_PERIOD_PS=$(shell awk 'BEGIN { printf "%d", $(LINK_PERIOD_NS) * 1000 + 0.5 }')
 
 occ-check:
 	$(OCC_ENV) bash tests/occ/run.sh
@@ -116,9 +120,13 @@ GRADE_CONFIG_CASE := tests/cases/grade_config_bad
 # The compact derivative's configuration is written from the 120 MHz grade's in the same way.
 DERIVATIVE_CONFIG := python3 scripts/grade_config.py --derivative compact
 
+# ECO 1's configuration is the 120 MHz grade's with the sections of eco/eco1.toml.
+ECO_CONFIG := python3 scripts/grade_config.py --eco eco1
+
 grade-configs:
 	$(GRADE_CONFIG) --out-config signoff/dunmore_rpt_135.toml --out-design design_135.json
 	$(DERIVATIVE_CONFIG) --out-config signoff/dunmore_rpt_compact.toml
+	$(ECO_CONFIG) --out-config signoff/dunmore_rpt_eco1.toml --out-design design_eco1.json
 
 grade-configs-check:
 	@mkdir -p $(GRADE_CONFIG_CHECK)
@@ -127,6 +135,9 @@ grade-configs-check:
 	diff -u design_135.json $(GRADE_CONFIG_CHECK)/design_135.json
 	$(DERIVATIVE_CONFIG) --out-config $(GRADE_CONFIG_CHECK)/dunmore_rpt_compact.toml
 	diff -u signoff/dunmore_rpt_compact.toml $(GRADE_CONFIG_CHECK)/dunmore_rpt_compact.toml
+	$(ECO_CONFIG) --out-config $(GRADE_CONFIG_CHECK)/dunmore_rpt_eco1.toml --out-design $(GRADE_CONFIG_CHECK)/design_eco1.json
+	diff -u signoff/dunmore_rpt_eco1.toml $(GRADE_CONFIG_CHECK)/dunmore_rpt_eco1.toml
+	diff -u design_eco1.json $(GRADE_CONFIG_CHECK)/design_eco1.json
 	@echo "grade configurations equal what scripts/grade_config.py writes"
 
 # A 120 MHz configuration with the period in a place that the generator does not know must stop

@@ -4,7 +4,7 @@ include $(CHECK_PROJECT)/flow/grade.mk
 
 CHECK_SCRIPTS := $(CHECK_PROJECT)/scripts
 CHECK_CASES := $(CHECK_PROJECT)/tests/cases
-CHECK_BUILD ?= $(GRADE_BUILD)/checks
+CHECK_BUILD ?= $(CONFIG_BUILD)/checks
 CHECK_RESULTS := $(GRADE_BUILD)/flow/results/ihp-sg13g2/dunmore_rpt/base
 
 # NETLIST also names the synthesis output in the flow include, so here it counts only when it is
@@ -25,8 +25,10 @@ CHECK_SRAM_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavio
 CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-CHECK_RTL = $(CHECK_PROJECT)/rtl/rpt_pkg.sv \
-            $(filter-out %/rpt_pkg.sv,$(sort $(wildcard $(CHECK_PROJECT)/rtl/*.sv)))
+# An ECO's checks read its patched copy of the RTL.
+CHECK_SOURCE = $(if $(ECO),$(CONFIG_BUILD)/src,$(CHECK_PROJECT))
+CHECK_RTL = $(CHECK_SOURCE)/rtl/rpt_pkg.sv \
+            $(filter-out %/rpt_pkg.sv,$(sort $(wildcard $(CHECK_SOURCE)/rtl/*.sv)))
 CHECK_RTL_MODELS = $(sort $(wildcard $(CHECK_PROJECT)/tests/models/sg13g2_*.v))
 
 .PHONY: scan-check scan-check-fault reset-check reset-check-fault gating-check gating-check-fault \
@@ -150,7 +152,7 @@ cell-breakdown-fault:
 # OpenROAD sorts the layout's cells into a list by the clock domain that they serve, and KLayout
 # draws the picture from that list.
 DOMAIN_DEF ?= $(GRADE_BUILD)/flow/results/ihp-sg13g2/dunmore_rpt/$(FINAL_VARIANT)/6_final.def
-DOMAIN_BUILD := $(GRADE_BUILD)/pictures
+DOMAIN_BUILD := $(CONFIG_BUILD)/pictures
 DOMAIN_SETTINGS = DOMAIN_DEF=$(DOMAIN_DEF) DOMAIN_CELLS=$(DOMAIN_BUILD)/domains.txt \
                   DOMAIN_CLOCKS='rx_clk tx_clk hclk' DOMAIN_FARTHEST='rx_clk tx_clk' \
                   DOMAIN_TEST_PORTS='scan_clk scan_en test_mode scan_in*' \
@@ -185,10 +187,25 @@ congestion-picture:
 # GRADE is. Release 1.3 was built from e823bfc.
 TRACE_REFERENCE ?= e823bfc
 TRACE_RTL ?= $(CHECK_PROJECT)/rtl
-TRACE_BUILD ?= $(GRADE_BUILD)/trace
+TRACE_BUILD ?= $(CONFIG_BUILD)/trace
+TRACE_RUNS = $(TB_RUNS)
 TRACE_PERIODS := $(shell sed -n 's/^set link_grade_periods {\(.*\)}$$/\1/p' $(CHECK_PROJECT)/constraints/grades.tcl | \
                    xargs -n 2 | awk '{ print $$2 }')
 TRACE_SOURCES = $(abspath $(TB_SRAM_MODELS) $(TB_CELL_MODELS) $(TB_FILES))
+
+# An ECO's patched RTL, run with the patched bench, is held to release 1.4's RTL, run with the
+# released bench, in the runs that never write COUNTER_CLEAR, and the ID value is the one difference
+# accepted. The ahb run writes every unmapped address of release 1.4 with all ones, 0x24 among them,
+# which clears both counter groups of the ECO design, so its counter reads differ from there on by
+# design and it is left out.
+ifneq ($(ECO),)
+TRACE_REFERENCE := e0a3f69
+TRACE_RTL := $(CONFIG_BUILD)/src/rtl
+TRACE_RUNS := $(filter-out ahb,$(TB_RUNS))
+TRACE_REFERENCE_SOURCES = $(TRACE_SOURCES)
+TRACE_CANDIDATE_SOURCES = $(abspath $(TB_SRAM_MODELS) $(TB_CELL_MODELS) $(patsubst tb/%,$(CONFIG_BUILD)/src/tb/%,$(TB_FILES)))
+TRACE_ECO_ARGS = --reference-sources $(TRACE_BUILD)/reference_sources.txt --allow hrdata=52505401:52505402
+endif
 TRACE_CASE := $(CHECK_CASES)/trace_compare_bad
 TRACE_ALLOW_CASE := $(CHECK_CASES)/trace_compare_allow_bad
 TRACE_ALLOW_BUILD := $(TRACE_BUILD)/allow_fault
@@ -197,8 +214,15 @@ TRACE_ALLOW_ARGS := --scope trace_top.tb.dut --ports hclk haddr hrdata --allow h
 .PHONY: trace-compare trace-compare-fault trace-compare-allow-fault
 
 trace-compare:
+ifneq ($(ECO),)
+	@mkdir -p $(TRACE_BUILD)
+	printf '%s\n' $(TRACE_REFERENCE_SOURCES) > $(TRACE_BUILD)/reference_sources.txt
 	bash $(CHECK_SCRIPTS)/trace_compare.sh --reference $(TRACE_REFERENCE) --rtl $(TRACE_RTL) --out $(TRACE_BUILD) \
-	    --periods "$(TRACE_PERIODS)" --runs "$(TB_RUNS)" --jobs 8 -- $(TRACE_SOURCES)
+	    --periods "$(TRACE_PERIODS)" --runs "$(TRACE_RUNS)" --jobs 8 $(TRACE_ECO_ARGS) -- $(TRACE_CANDIDATE_SOURCES)
+else
+	bash $(CHECK_SCRIPTS)/trace_compare.sh --reference $(TRACE_REFERENCE) --rtl $(TRACE_RTL) --out $(TRACE_BUILD) \
+	    --periods "$(TRACE_PERIODS)" --runs "$(TRACE_RUNS)" --jobs 8 -- $(TRACE_SOURCES)
+endif
 
 # The two traces differ in one change of dn_bc, which must be the difference reported.
 trace-compare-fault:
