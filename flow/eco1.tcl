@@ -178,24 +178,26 @@ proc net_driver {net} {
 
 proc tree_root {net} {
     set inverted 0
+    set depth 0
     while {1} {
         set driver [net_driver $net]
         if {$driver eq "" || ![is_repeater [$driver getInst]]} {
-            return [list $net $inverted]
+            return [list $net $inverted $depth]
         }
         set inst [$driver getInst]
         if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
             set inverted [expr {!$inverted}]
         }
+        incr depth
         set net [pin_net $inst A]
     }
 }
 
 proc tree_nets {root} {
-    set nets [list $root 0]
-    set queue [list $root 0]
+    set nets [list $root 0 0]
+    set queue [list $root 0 0]
     while {[llength $queue] > 0} {
-        set queue [lassign $queue net inverted]
+        set queue [lassign $queue net inverted depth]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[$iterm isOutputSignal] || ![is_repeater $inst]} {
@@ -206,24 +208,28 @@ proc tree_nets {root} {
                 continue
             }
             set polarity [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? !$inverted : $inverted}]
-            lappend nets $output $polarity
-            lappend queue $output $polarity
+            lappend nets $output $polarity [expr {$depth + 1}]
+            lappend queue $output $polarity [expr {$depth + 1}]
         }
     }
     return $nets
 }
 
 # The net of a tree, with a given polarity, nearest to an instance whose driver has room below the
-# fanout limit of 8. New flops take their clock, reset and scan enable from such nets. Clock leaves
-# must have room, since the tree keeps its cells. In a reset or scan enable tree whose nets are all
-# full, the nearest net gives one of its loads to a new buffer, and the new flops join that.
+# fanout limit of 8. New flops take their clock, reset and scan enable from such nets. A clock net
+# must also lie as many repeaters below the root as the reference flop's, so that the new flop is
+# balanced with it, and it must have room, since the tree keeps its cells. In a reset or scan
+# enable tree whose nets are all full, the nearest net gives one of its loads to a new buffer, and
+# the new flops join that. Where every clock net at the reference's depth is full, the nearest one's
+# driver is copied beside it onto its input net, with its wire rule, and the copy drives the new
+# flops.
 set net_loads [dict create]
-proc spare_net {root inverted near {split 0}} {
+proc spare_net {root inverted near {split 0} {level -1}} {
     lassign [$near getLocation] x y
     set best ""
     set nearest ""
-    foreach {net polarity} [tree_nets $root] {
-        if {$polarity != $inverted} {
+    foreach {net polarity depth} [tree_nets $root] {
+        if {$polarity != $inverted || ($level >= 0 && $depth != $level)} {
             continue
         }
         set driver [net_driver $net]
@@ -251,11 +257,38 @@ proc spare_net {root inverted near {split 0}} {
     if {$best eq "" && $split && $nearest ne ""} {
         set best [split_net $nearest $near]
     }
+    if {$best eq "" && $level >= 0 && $nearest ne ""} {
+        set best [copy_leaf $nearest $near]
+    }
     if {$best eq ""} {
         utl::error FLW 964 "ECO 1: the tree of [$root getName] has no net with room for another load."
     }
     dict incr ::net_loads [$best getName]
     return $best
+}
+
+proc copy_leaf {net near} {
+    set driver [[net_driver $net] getInst]
+    set input [pin_net $driver A]
+    set sinks [expr {[llength [$input getITerms]] - 1}]
+    if {[dict exists $::net_loads [$input getName]]} {
+        incr sinks [dict get $::net_loads [$input getName]]
+    }
+    if {$sinks >= 8} {
+        utl::error FLW 967 "ECO 1: [$input getName], which drives the clock leaf [$net getName], has no room."
+    }
+    dict incr ::net_loads [$input getName]
+    set master [[$driver getMaster] getName]
+    set output [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
+    incr ::eco_index
+    set leaf [new_net "eco1_clock_leaf_$::eco_index"]
+    $leaf setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $leaf setNonDefaultRule [$net getNonDefaultRule]
+    }
+    new_cell $master "eco1_clock_buffer_$::eco_index" $driver [list A $input $output $leaf]
+    puts "ECO1 clock: a copy of [$driver getName] ($master) on [$input getName] drives a new leaf"
+    return $leaf
 }
 
 proc split_net {net near} {
@@ -280,7 +313,11 @@ proc split_net {net near} {
 
 # The same signal as a pin of a reference instance, from the spare net nearest to that instance.
 proc like_pin {reference pin} {
-    return [spare_net {*}[tree_root [pin_net $reference $pin]] $reference [expr {$pin ne "CLK"}]]
+    lassign [tree_root [pin_net $reference $pin]] root inverted depth
+    if {$pin eq "CLK"} {
+        return [spare_net $root $inverted $reference 0 $depth]
+    }
+    return [spare_net $root $inverted $reference 1]
 }
 
 # Some tree nets are marked dont_touch by the flow, and the mark is kept.
