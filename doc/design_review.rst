@@ -468,9 +468,12 @@ that covers the case. Results are kept in ``runs/``.
        gate, which opens only when a copy loads. A synchronizer hung on it
        never moves while the link is idle, and the clear never arrives.
      - serious
-     - Each new flop takes a leaf of the always-on tree of its reference
-       flop, found by tracing that flop's clock pin back to the tree's root.
-       A gated leaf has a clock gate as its root and is never taken.
+     - Each new flop takes a net of the always-on tree of its reference
+       flop, found by tracing that flop's clock pin back to the tree's root,
+       at the reference's depth below the root. A gated leaf has a clock
+       gate as its root and is never taken. A first layout (run F7) took
+       nets with room at any depth, and ``tx_clk`` skew at the slow corner
+       came out at 0.643 ns against 0.6 ns.
      - run counter_clear on the ECO netlist (clear of an idle link);
        ``make clock-check`` on the ECO layout
    * - M3
@@ -478,10 +481,14 @@ that covers the case. Results are kept in ``runs/``.
        breaks the electrical check, and the frozen tree cannot take a new
        leaf buffer.
      - serious
-     - A flop takes only a leaf with fewer than 8 sinks. Full reset and
-       ``scan_en`` nets give one load to a new buffer, which then also drives
-       the new flops. Every other net that the ECO loads is repaired.
-     - electrical check of ``dunmore_rpt_eco1``; frozen check (clock tree)
+     - A flop takes only a clock net with fewer than 8 sinks. Where every
+       net at the reference's depth is full, a copy of the nearest leaf's
+       buffer on the same input net drives the new flops, and the frozen
+       check lists it as an exception. Full reset and ``scan_en`` nets give
+       one load to a new buffer, which then also drives the new flops. Every
+       other net that the ECO loads is repaired.
+     - electrical check of ``dunmore_rpt_eco1``; frozen check (clock tree);
+       ``make clock-check`` on the ECO layout
    * - M4
      - The testbench has no run that writes COUNTER_CLEAR, so nothing tests
        the clear against traffic, saturation, resets or repeated writes.

@@ -1827,6 +1827,10 @@ becomes its old next state with ``clear_now`` low, one ``sg13g2_nor2b_1``
    * - Scan enable and reset nets that are full, one buffer each
      - a few
      - buffers
+   * - Clock leaves that are full at the reference flop's depth, one copy
+       of the leaf buffer each
+     - a few
+     - the leaf's own buffer
    * - Total
      - about 400
      -
@@ -1872,12 +1876,16 @@ the release 1.4 routed database:
      - The change is inside the block. No port is added, and the register
        port keeps its pins, so integration sees the same abstract.
    * - ``clock_tree``
-     - No tree cell is added, moved or resized. The twenty new flops join
-       leaf nets of the always-on tree of their reference flop (``cfg_ack``
+     - No start tree cell is moved, resized or removed. The twenty new flops
+       join nets of the always-on tree of their reference flop (``cfg_ack``
        of the domain's configuration copy, or ``rx_cfg_req`` of the register
-       port), found by tracing that flop's clock pin back to its tree's root.
-       A gated leaf has a clock gate as its root and is never taken. Only a
-       leaf with fewer than 8 sinks is taken.
+       port), found by tracing that flop's clock pin back to its tree's root,
+       at the same depth below the root as the reference flop's net, so that
+       they are balanced with it. A gated leaf has a clock gate as its root
+       and is never taken. Only a net with fewer than 8 sinks is taken. Where
+       every net at that depth is full, the nearest leaf's buffer is copied
+       beside it onto the same input net, and the copy drives the new flops.
+       The new flops and such copies are listed under ``except``.
    * - Layers TopMetal1, TopMetal2 and their vias
      - They carry only the power grid. New nets need Metal1 to Metal5, and
        the router may reroute neighbours up to Metal5.
@@ -1885,9 +1893,9 @@ the release 1.4 routed database:
 Effects
 ~~~~~~~
 
-- Insertion and skew. No tree cell is added. Each new flop loads a leaf net
-  of its own clock by one clock pin (about 2 fF), a few picoseconds on that
-  leaf. The 120 MHz grade keeps 0.089 ns of insertion margin in ``shift``
+- Insertion and skew. Each new flop loads a tree net at its reference
+  flop's depth by one clock pin (about 2 fF), a few picoseconds on that
+  net, or hangs on a copy of a leaf buffer at that depth. The 120 MHz grade keeps 0.089 ns of insertion margin in ``shift``
   (S21), so each new flop is hung on the nearest always-on leaf of its clock
   with room, and the clock check measures every clock pin in every mode
   again.
