@@ -83,7 +83,7 @@ def derivative_config(text, name):
     return header + text
 
 
-def eco_config(text, name, extra):
+def eco_config(text, name, extra, bench, runs):
     header = HEADER.replace("and constraints/grades.tcl\n# (make grade-configs)",
                             f"and eco/{name}.toml\n# (make grade-configs)")
     text = replace(text, '"signoff/dunmore_rpt.limits.toml"', f'"signoff/dunmore_rpt_{name}.limits.toml"', 1,
@@ -92,16 +92,21 @@ def eco_config(text, name, extra):
     text = replace(text, 'variant = "eco2"', f'variant = "{name}"', 1, "final layout")
     text = replace(text, 'synth = "$build/synth/dunmore_rpt.v"', f'synth = "build/{name}/synth/dunmore_rpt.v"', 1,
                    "synthesized netlist")
-    return header + text + "\n" + extra
+    # The sign-off command takes twelve runs at most in a bench, and the released bench has twelve, so
+    # the ECO's own runs are a second bench of the same top.
+    files = ", ".join(f'"build/{name}/src/{path}"' for path in bench["files"])
+    plusargs = ", ".join(f'"+test={run} +seed=1"' for run in runs)
+    extra_bench = (f'\n[[extra_bench]]\ntop = "{bench["top"]}"\nfiles = [{files}]\n'
+                   f'timescale = "{bench["timescale"]}"\nplusargs = [{plusargs}]\n')
+    return header + text + "\n" + extra + extra_bench
 
 
-def eco_design(data, name, runs):
+def eco_design(data, name):
     source = f"build/{name}/src/"
     for files in (data["files"], data["bench"]["files"]):
         if not files or not all(path.startswith(("rtl/", "tb/")) for path in files):
             fail("design.json: a source or bench file lies outside rtl/ and tb/")
         files[:] = [source + path for path in files]
-    data["bench"]["plusargs"] += [f"+test={run} +seed=1" for run in runs]
     return json.dumps(data, indent=2) + "\n"
 
 
@@ -150,10 +155,11 @@ def main():
         runs = re.findall(r"^# bench run: (\w+)$", extra, re.M)
         if not runs:
             fail(f"eco/{args.eco}.toml names no bench run of its own ('# bench run: NAME')")
-        with open(args.config) as handle:
-            config_text = eco_config(handle.read(), args.eco, extra)
         with open(args.design) as handle:
-            design_text = eco_design(json.load(handle), args.eco, runs)
+            design_data = json.load(handle)
+        with open(args.config) as handle:
+            config_text = eco_config(handle.read(), args.eco, extra, design_data["bench"], runs)
+        design_text = eco_design(design_data, args.eco)
         with open(args.out_config, "w") as handle:
             handle.write(config_text)
         with open(args.out_design, "w") as handle:
