@@ -50,6 +50,7 @@ signoff: gds handoff $(if $(ECO),eco1-sources)
 
 own-checks:
 	$(MAKE) trace-compare
+	$(if $(ECO),$(MAKE) eco1-netlist-runs)
 	$(MAKE) occ-check
 	$(MAKE) occ-result
 	$(MAKE) reset-check

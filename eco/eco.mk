@@ -92,3 +92,45 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO1) do-6_report do-gds
 
 eco1: $(ECO1_RESULTS)/6_final.gds
+
+# ECO RUNS ON NETLISTS
+# The sign-off command takes at most twelve runs in a bench and runs the ECO's own runs, a second
+# bench, on the RTL alone. They run here on a netlist in the four-state simulator: the ECO's final
+# netlist and the resynthesized one by default. On a netlist without the clear they must fail.
+ECO1_RUNS := counter_clear
+ECO1_RUN_NETLISTS ?= $(ECO1_RESULTS)/6_final.v $(ECO1_SYNTH)/dunmore_rpt.v
+ECO1_RUN_BUILD ?= $(ECO1_BUILD)/netlist_runs
+
+.PHONY: eco1-netlist-runs eco1-netlist-run eco1-netlist-runs-fault
+
+define eco1_netlist_run
+	bash scripts/power_sources.sh $(1) $(2) $(ROOT)/design_eco1.json
+	@for run in $(ECO1_RUNS); do \
+	    $(call TB_FOUR_STATE_RUN,$(2)/files.f,dunmore_rpt_tb,+test=$$run +seed=1 +period_ns=$(LINK_PERIOD_NS)) \
+	        > $(2)/$$run.log 2>&1; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(2)/$$run.log | tail -n 1); \
+	    if grep -q 'BENCH FAIL' $(2)/$$run.log || [ "$$verdict" != "BENCH PASS" ]; then \
+	        echo "$$run on $(1): FAIL"; grep -m 3 'BENCH FAIL' $(2)/$$run.log; exit 1; \
+	    fi; \
+	    echo "$$run on $(1): PASS"; \
+	done
+endef
+
+eco1-netlist-runs: eco1-sources
+	@index=0; for netlist in $(ECO1_RUN_NETLISTS); do \
+	    index=$$((index + 1)); \
+	    $(MAKE) --no-print-directory eco1-netlist-run ECO1_RUN_NETLIST=$$netlist ECO1_RUN_DIR=$(ECO1_RUN_BUILD)/$$index || exit 1; \
+	done
+
+eco1-netlist-run:
+	rm -rf $(ECO1_RUN_DIR)
+	$(call eco1_netlist_run,$(ECO1_RUN_NETLIST),$(ECO1_RUN_DIR))
+
+# The release's placed netlist has no clear, so the run must fail on it.
+eco1-netlist-runs-fault: eco1-sources
+	@mkdir -p $(ECO1_RUN_BUILD)
+	! $(MAKE) --no-print-directory eco1-netlist-run ECO1_RUN_NETLIST=$(FLOW_RESULTS)/3_3_place_gp.v \
+	    ECO1_RUN_DIR=$(ECO1_RUN_BUILD)/fault > $(ECO1_RUN_BUILD)/fault.log 2>&1
+	@tail -4 $(ECO1_RUN_BUILD)/fault.log
+	@grep -q 'counter_clear on .*: FAIL' $(ECO1_RUN_BUILD)/fault.log
+	@echo "the ECO's run fails on the release netlist as expected"
