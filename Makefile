@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := $(GRADE_SIGNOFF_CONFIG)
 TB_BUILD := $(patsubst $(ROOT)/%,%,$(BUILD))/tb
 TB_PERIOD_NS := $(LINK_PERIOD_NS)
 
-.PHONY: all ci-function ci-lock signoff-function signoff own-checks feed-points occ-check occ-check-fault occ-result \
+.PHONY: all ci-function ci-bench ci-lock signoff-function signoff own-checks feed-points occ-check occ-check-fault occ-result \
         occ-result-fault check-own-faults clean grade-configs grade-configs-check grade-configs-fault
 
 all: place
@@ -27,6 +27,11 @@ include eco/eco.mk
 # An ECO's function checks read the patched copies of the RTL and the bench.
 ci-function: $(if $(ECO),eco1-sources)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
+
+# The 135 MHz grade runs the 120 MHz grade's RTL and bench at its own period, so CI runs its bench and
+# leaves coverage and mutants, which the RTL alone decides, to the 120 MHz grade.
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 8
 
 ci-lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock

@@ -663,9 +663,32 @@ checksums with the manifest. By eye the configurations differ as follows:
      - 1874.40 BY 1258.74
      - 8.333
      - ``build/compact/flow/handoff``
+   * - 120 MHz grade with ECO 1
+     - 2073.12 BY 1391.04
+     - 8.333
+     - ``build/flow/handoff_eco1``
 
 A chip that must hold two configurations at once has to rename one block's
 cell in all its views; the project does not do that.
+
+ECO 1: the counter clear
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the 120 MHz grade with ECO 1 (configuration ``dunmore_rpt_eco1``, release
+1.5) has the register COUNTER_CLEAR at 0x24, which clears the receive counters
+(bit 0) or the transmit counters (bit 1) without a link reset. Its behaviour
+is in *Dunmore-RPT interface*, section Counter clear. Software tells the ECO
+design apart by the ID register: 0x52505402 has the clear, 0x52505401 (the
+120 MHz grade of release 1.4, the 135 MHz grade and the compact derivative)
+does not, and there a write to 0x24 is ignored.
+
+The ECO design is the 120 MHz grade's release 1.4 layout with about 400 cells
+added in free sites. Its outline, pins, pin order and supply grid are those of
+the 120 MHz grade, so it replaces that grade's views one for one. Its views are
+built by ``make handoff ECO=eco1`` into ``build/flow/handoff_eco1/``, whose
+manifest names the configuration "120 MHz grade with ECO 1 (COUNTER_CLEAR, ID
+0x52505402)". The scan chains keep their ports, and chains 0, 1, 3, 4 and 7
+are longer by the new flops (see the chain list of that folder).
 
 Known weaknesses
 ----------------

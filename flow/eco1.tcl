@@ -278,7 +278,12 @@ proc copy_leaf {net near} {
         utl::error FLW 967 "ECO 1: [$input getName], which drives the clock leaf [$net getName], has no room."
     }
     dict incr ::net_loads [$input getName]
+    # The copy drives only the few new flops beside it, so it takes the four-fold buffer where the
+    # leaf's own is larger: a sixteen-fold copy drew 21 uW in idle for four flops.
     set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind strength] && $strength > 4} {
+        set master sg13g2_${kind}_4
+    }
     set output [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
     incr ::eco_index
     set leaf [new_net "eco1_clock_leaf_$::eco_index"]
