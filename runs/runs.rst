@@ -419,9 +419,9 @@ specification's uncertainty, scan flops and clock gates in, ideal clocks.
    * - W10
      - 12e9539 flow, compact derivative
      - GDS with two ECO rounds, sign-off slack, clocks, electrical, IR
-     - W10_SETUP
+     - not recorded
      - 0.00
-     - W10_HOLD
+     - not recorded
      - 0
      - 0
      -
@@ -442,7 +442,9 @@ compact derivative's layouts, timed by sign-off's slack check
 (``--only slack,clocks,electrical,ir``); CD1 failed the electrical check on one
 SRAM output. W1 to W10 are the layouts with entry clock gates, W1 and W4 timed by
 the timing ECO's report, W7, W9 and W10 by sign-off's slack check; the other W
-runs stopped at the clock check and have no row.
+runs stopped at the clock check and have no row. W10's slack figures were not
+written down when it ran; its release run S23 gave setup +0.519 ns and hold
++0.100 ns.
 
 Records: ``trial_synthesis.rst`` (S96, S64), ``placement.rst`` (P1, P2),
 ``route_r1.rst`` (R1, S1), ``route_r3.rst`` (R2, S2, C1, C2, R3, S3),
