@@ -24,6 +24,7 @@ GROUPS = [
                                'buffers, timing ECO', 'gates rebuilt, after the tree',
                                'gates rebuilt, at global route']),
     ('Other', ['port buffers', 'tie cells', 'antenna diodes', 'tap cells', 'macros']),
+    ('ECO 1', ['ECO 1 flops', 'ECO 1 gates and copied clock leaves', 'buffers, ECO 1', 'hold, ECO 1']),
 ]
 CLASSES = [row for _, rows in GROUPS for row in rows]
 LEFT_OUT = 'fill'
@@ -53,11 +54,14 @@ def make_rules(clock_logic):
         ('macro', lef_class_is('BLOCK'), {stage: 'macros' for stage in ANY}),
         ('tie', master_is(r'sg13g2_tie(hi|lo)'), {stage: 'tie cells' for stage in ANY}),
         ('antenna diode', lef_class_is('CORE ANTENNACELL'),
-         {'global-route': 'antenna diodes', 'detailed-route': 'antenna diodes', 'timing-eco': 'antenna diodes'}),
+         {'global-route': 'antenna diodes', 'detailed-route': 'antenna diodes', 'timing-eco': 'antenna diodes',
+          'eco': 'antenna diodes'}),
         ('tap', lef_class_is('CORE WELLTAP'), {'floorplan': 'tap cells'}),
         ('clock controller', controller, {'synthesis': 'clock controllers and test clock mux'}),
         ('clock gate', master_is(r'sg13g2_s?lgcp_\d+'), {'synthesis': 'clock gates'}),
-        ('scan flop', master_is(r'sg13g2_sdf\w+'), {'synthesis': 'scan flops', 'floorplan': 'scan flops'}),
+        ('scan flop', master_is(r'sg13g2_sdf\w+'),
+         {'synthesis': 'scan flops', 'floorplan': 'scan flops', 'eco': 'ECO 1 flops'}),
+        ('ECO 1 cell', name_is(r'eco1_\w+'), {'eco': 'ECO 1 gates and copied clock leaves'}),
         ('flop', master_is(r'sg13g2_(df\w+|dl[hl]\w*)'), {'synthesis': 'flops'}),
         ('synthesis cell', lambda cell: re.fullmatch(r'_\d+_', cell.name) is not None or '.' in cell.name,
          {'synthesis': 'other logic'}),
@@ -66,17 +70,17 @@ def make_rules(clock_logic):
         ('SRAM clock tap', name_is(r'\w+_[AB]_lead'), {'clock-tree': 'SRAM clock lead taps'}),
         ('hold buffer', name_is(r'hold\d+'),
          {'clock-tree': 'hold, after the tree', 'global-route': 'hold, at global route',
-          'timing-eco': 'hold, timing ECO'}),
+          'timing-eco': 'hold, timing ECO', 'eco': 'hold, ECO 1'}),
         ('port buffer', name_is(r'(input|output)\d+'), {'global-placement': 'port buffers'}),
         ('own port buffer', name_is(r'\w+_port\d*'), {'clock-tree': 'port buffers'}),
         ('fanout tree', name_is(r'fanout_tree\d+'), {'placement-repair': 'buffers, fanout trees'}),
         ('rebuffer', name_is(r'(rebuffer|split)\d+'),
          {'global-placement': 'buffers, timing-driven placement', 'clock-tree': 'buffers, after the tree',
-          'global-route': 'buffers, at global route', 'timing-eco': 'buffers, timing ECO'}),
+          'global-route': 'buffers, at global route', 'timing-eco': 'buffers, timing ECO', 'eco': 'buffers, ECO 1'}),
         ('design repair buffer', name_is(r'(fanout|load_slew|max_cap|max_length|wire)\d+'),
          {'global-placement': 'buffers, timing-driven placement',
           'placement-repair': 'buffers, repair_design at placement', 'global-route': 'buffers, at global route',
-          'timing-eco': 'buffers, timing ECO'}),
+          'timing-eco': 'buffers, timing ECO', 'eco': 'buffers, ECO 1'}),
         ('rebuilt gate', name_is(r'(remap|clone)\d+'),
          {'clock-tree': 'gates rebuilt, after the tree', 'global-route': 'gates rebuilt, at global route'}),
     ]
@@ -308,7 +312,13 @@ def main():
                         help=f'DEF written at the end of a stage, one of: {", ".join(STAGES[1:-1])}')
     parser.add_argument('--clock-logic', nargs='*', default=[], metavar='PATTERN',
                         help='instance patterns of the clock controllers and test clock muxes')
+    parser.add_argument('--eco', action='store_true',
+                        help='the final layout is an ECO on the timing ECO\'s layout, which --stage timing-eco gives')
     args = parser.parse_args()
+    # An ECO adds a stage of its own after the timing ECO.
+    if args.eco:
+        STAGES.append('eco')
+        ANY.add('eco')
 
     problems = []
     try:

@@ -128,11 +128,12 @@ CELLS_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/
 CELLS_ARGS = --lef $(CELLS_LEF) --clock-logic 'u_rx_occ.*' 'u_tx_occ.*' 'u_hclk_mux.*'
 CELLS_DEF ?= $(GRADE_BUILD)/flow/results/ihp-sg13g2/dunmore_rpt/$(FINAL_VARIANT)/6_final.def
 CELLS_STAGES ?= floorplan=$(CHECK_RESULTS)/2_floorplan.def global-placement=$(CHECK_RESULTS)/3_3_place_gp.def \
-                clock-tree=$(CHECK_RESULTS)/4_cts.def fill=$(CHECK_RESULTS)/6_final.def
+                clock-tree=$(CHECK_RESULTS)/4_cts.def fill=$(CHECK_RESULTS)/6_final.def \
+                $(if $(ECO),timing-eco=$(GRADE_BUILD)/flow/results/ihp-sg13g2/dunmore_rpt/$(RELEASE_VARIANT)/6_final.def)
 CELLS_CASE := $(CHECK_CASES)/cells_bad
 
 cell-breakdown:
-	python3 $(CHECK_SCRIPTS)/cell_breakdown.py $(CELLS_ARGS) --final $(CELLS_DEF) $(addprefix --stage ,$(CELLS_STAGES))
+	python3 $(CHECK_SCRIPTS)/cell_breakdown.py $(CELLS_ARGS) $(if $(ECO),--eco) --final $(CELLS_DEF) $(addprefix --stage ,$(CELLS_STAGES))
 
 # The case has an unparsed line, a cell of no class, a master without a LEF view, a hold buffer
 # whose stage the two DEFs given cannot tell and a floorplan without nets. Each must be reported,
