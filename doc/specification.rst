@@ -1953,6 +1953,31 @@ the figures of the frozen check:
        again for the router to reach the new pins
 
 
+Tests of ECO 1
+~~~~~~~~~~~~~~
+
+The testbench patch sets the ID value to 0x52505402 and adds the run
+``counter_clear``, written from *Dunmore-RPT interface*, section Counter
+clear, by someone other than the RTL patch's author. It clears each group
+alone and both together in traffic while every counter counts errors,
+clears counters that stand at 0xFFFF, sweeps the write across the link
+clocks' phases against event streams on every cycle, writes clears during
+and just before each link reset and in the first cycle after each reset
+ends, lets ``hresetn`` fall during a clear, writes back-to-back clears and
+writes that clear nothing, and clears an idle link. It holds every counter
+between the events certain after the latest possible clearing edge and those
+possible after the earliest. The twelve released runs are unchanged but for
+the ID value. Because the sign-off command takes twelve runs at most in a
+bench, ``counter_clear`` is a second bench of the same top there, run on the
+RTL, and ``make eco1-netlist-runs`` runs it on the ECO's final netlist and
+the resynthesized one.
+
+Measured in run S30, against the estimates above: 389 cells added (about
+400), of which 20 flops, 2 copies of full clock leaves and 2 buffers taken
+off full ``scan_en`` nets; idle standard-cell power 3.638 mW, 0.160 mW above
+release 1.4's 3.478 mW on the same build (0.08 mW estimated, the two leaf
+copies and the longer leaf wires making up most of the rest).
+
 Verification
 ------------
 

@@ -175,3 +175,51 @@ mutants fall in the new gating logic (an entry gate's enable stuck at 0, the
 receive list's write select stuck at 1, an extractor queue's write select
 stuck at 0), and the bench catches all three. The survivors are the four and
 the one of the tables above, whose reasons stand, so no new test was needed.
+
+ECO 1
+-----
+
+The draw follows each expression's text, and ECO 1's patch changes some of
+it, so the draw on the patched RTL differs from release 1.4's in a few
+mutants. Three of the thirty fall in the new logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Mutant
+     - Result
+   * - ``clear_gate_req`` of the transmit copy with ``!clear_ack`` stuck at 1
+     - caught by the run counter_clear
+   * - ``rx_clear_start`` of the register port stuck at 0
+     - caught by the run ahb, whose write of all ones to 0x24 clears the
+       counters of the ECO design
+   * - the replay root gate's request stuck at 1 (the line that ECO 1
+       extends with the transmit clear)
+     - survived
+
+The survivor keeps the replay unit clocked while it is idle. Its flops hold
+their state over idle edges but for the timer, which is read only as
+differences from stamps taken while packets are outstanding, and then the
+gate is open anyway. A port-trace comparison of the mutant against release
+1.4 (``scripts/trace_compare.sh``, the eleven runs that never write 0x24, at
+8.333 ns, Verilator at seed 1) stopped in every run at the same first
+difference: 112 ns after ``tx_rst_n`` rises and before the configuration has
+loaded, ``dn_word`` carries one word of data for one cycle where release 1.4
+sends an idle word. Later differences were not looked at. The bench's runs
+do not check ``dn_word`` before the sync episode starts, so none of them
+fails, and the check's proof did not decide the mutant.
+
+With the four survivors of release 1.4 (first table, and ``decode_kind``,
+``sync_running`` and ``owed_any``) the draw over all modules catches 25 of 30
+against the bar of 26. The control draw catches 19 of 20. The miss stands in
+``signoff/pending`` for release 1.5. The interface requires idle words on
+``dn_word`` from the release of ``tx_rst_n`` until the sync episode, so a
+check of that in the ECO's own run was written as the better test (commit
+f4c8bb2). It passes on the patched RTL over 13 releases of ``tx_rst_n``, but
+the mutant passes it too: in the bench as the check builds it, with zero and
+with random initial values (Verilator, seeds 1 to 3), ``dn_word`` stayed idle
+until the sync word. Why the trace build showed a data word there was not
+found. The check came after the release runs had started, so it is held out
+of release 1.5 and applied again after it. The design and the draw were not
+changed to remove the survivor.

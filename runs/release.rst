@@ -1,5 +1,41 @@
+Release 1.5: sign-off runs S27 to S32
+=====================================
+
+Release 1.5 adds ECO 1 (``runs/eco1.rst``). S27 and S28 are ``make signoff
+GRADE=135 SIGNOFF_ARGS=--record`` and ``make signoff DERIVATIVE=compact
+SIGNOFF_ARGS=--record`` in one clean clone of commit 6361c45, side by side
+(40 and 39 minutes). That commit differs from the sign-off commit f8a71f8 only
+in ``eco/tb.patch`` and documents, which neither configuration reads. Both
+ended in SIGNOFF PASS with 28 checks passed. Their lock check had nothing to
+compare, since that clone did not stand beside the locked limits; the lock
+check of both passes in CI and in the clone of S29. Their record equals
+release 1.4's to the last digit, and their result documents differ from S22's
+and S23's only in the commit.
+
+S29 and S30 are one ``make signoff SIGNOFF_ARGS=--record`` in a clean clone
+of f8a71f8 beside the locked limits: S29 the 120 MHz grade, SIGNOFF PASS with
+29 checks passed, its record equal to release 1.4's, and S30 ECO 1, SIGNOFF
+OPEN with 29 passed and the mutant draw open. S31 and S32 are the release runs
+on those builds. Every own script passed on all four layouts, the cell
+breakdown of S30 after its fix (``runs/eco1.rst``).
+
+.. code-block:: text
+
+   S27  SIGNOFF PASS dunmore_rpt_135: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   S28  SIGNOFF PASS dunmore_rpt_compact: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   S29  SIGNOFF PASS dunmore_rpt: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   S30  SIGNOFF OPEN dunmore_rpt_eco1 (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+   S31  SIGNOFF PASS dunmore_rpt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   S32  SIGNOFF FAIL dunmore_rpt_eco1 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+The release runs note that the kit's extra DRC rules were not run (a release
+of over 10,000 cells). The 135 MHz grade and the compact derivative had no
+release run in 1.5; their release 1.4 runs S25 and S26 stand for the same
+figures.
+
 Release 1.4: sign-off runs S21 to S26
 =====================================
+
 
 Release 1.4's sign-off runs used commit e0a3f69. The three configurations were
 signed off from one clean clone of that commit with an empty home folder: the

@@ -1,0 +1,206 @@
+ECO 1: runs F1 to F11
+=====================
+
+ECO 1 adds COUNTER_CLEAR to the 120 MHz grade by a script (``flow/eco1.tcl``,
+``make eco1``) on the final routed database of release 1.4, the second
+timing-ECO round of commit e0a3f69's flow. Release 1.4 has no spare cells, so
+every new cell goes into free sites and the ECO may touch every routing layer
+from Metal1 to Metal5. The runs below were made on this machine at 8 threads,
+each from the same release layout, rebuilt from the committed files at the
+start of this work. Each was judged by ``signoff run
+signoff/dunmore_rpt_eco1.toml --only ...`` on its layout and by the clock
+check, and F6, F10 and F11 also by a whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Run
+     - Change
+     - Result
+   * - F1
+     - First script
+     - Stopped: the database writes a bracket in a name as ``\[``, so
+       ``u_regs.write_addr[0]`` was not found (FLW-0951).
+   * - F2
+     - Names escaped as the database writes them
+     - Stopped: a reset fanout net that the flow marks dont_touch refused a
+       new pin (ODB-0373).
+   * - F3
+     - The mark is lifted around each connection and put back
+     - Stopped: every net of the ``scan_en`` tree had 8 loads, the Liberty
+       limit (FLW-0964).
+   * - F4
+     - A full reset or ``scan_en`` net gives one load to a new buffer,
+       which also drives the new flops
+     - Completed, 384 cells added. Sign-off: the frozen check could not read
+       the release ``.odb`` (a newer database schema than its own), the
+       electrical check found ``haddr[2]`` and ``haddr[7]`` meeting logic
+       without a buffer (their port nets also reach an antenna diode, so the
+       script took the port net itself), and hold was +0.055 ns on a new scan
+       path.
+   * - F5
+     - The frozen table starts from the release DEF. Ports are read after
+       their port buffer. Hold is repaired on every end of the new nets, not
+       only the missing ones
+     - 399 cells. The frozen check failed only on the clock tree (the twenty
+       new flops as added sinks, now listed as exceptions). Hold +0.062 ns on
+       a scan splice 813 um long into chain 6.
+   * - F6
+     - Each new flop joins the nearest chain flop of its domain, a chain
+       counting 50 um farther for each new flop that it has taken
+     - 391 cells, 814 nets rerouted. All twelve layout and logic checks run
+       passed, hold +0.086 ns.
+   * - F7
+     - F6 built again through ``make handoff ECO=eco1``, with its own
+       extraction of the release layout
+     - The same cells and figures as F6. The clock check failed at the slow
+       corner: ``tx_clk`` skew 0.643 ns against 0.6 ns, because the new flops
+       had taken nets with room high in the tree (earliest flop 1.646 ns
+       against a mean of 2.199 ns).
+   * - F8
+     - Clock nets only at the reference flop's depth below the tree's root
+     - Stopped: no net of the receive always-on tree had room at that depth
+       (FLW-0964).
+   * - F9
+     - Where every net at that depth is full, a copy of the nearest leaf's
+       buffer on the same input net
+     - The parasitics check failed on the two new clock nets: each had the
+       name of its buffer, and the extracted file could not tell them apart.
+   * - F10
+     - The copies named ``eco1_clock_buffer_*``
+     - Clock check passed, ``tx_clk`` skew 0.184 ns at the slow corner. The
+       whole sign-off run passed every check but two: mutants (25 of 30) and
+       the record (no row yet). Idle 3.668 mW, 0.19 mW over release 1.4.
+   * - F11
+     - The copies take the four-fold buffer, since each drives four to six
+       flops (the sixteen-fold copy drew 21 uW in idle)
+     - 389 cells added, 687 nets rerouted by the script's count. Clock check
+       passed, idle 3.638 mW.
+
+Release runs S29 and S30
+------------------------
+
+S29 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit
+f8a71f8 beside the locked limits. It rebuilds release 1.4's 120 MHz layout
+from the committed files (synthesis to the release GDS took 284 s at 8
+threads), signs it off and runs the own scripts, then goes on as S30 to ECO 1
+(``make signoff ECO=eco1``): the patched copies, their resynthesis, the
+start's extraction, the ECO stage (6 s) with its final report and GDS (10 s),
+the ECO's hand-off views, the sign-off command and the own scripts on the ECO
+layout. Closing lines of S29 and S30:
+
+.. code-block:: text
+
+   SIGNOFF PASS dunmore_rpt: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   OPEN  mutants      1 of 2 items passed, 860 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 3 set aside)
+   PASS  drc          3 of 3 items passed, 1302 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF OPEN dunmore_rpt_eco1 (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+Every other check of S30 passed, the frozen check among them (placement,
+pins, pin order, outline, ports, clock tree with its exceptions, and the
+TopMetal1 and TopMetal2 layers unchanged), and the goals: 389 cells added
+(at most 450), none resized (at most 100), 816 nets rerouted (at most 2,000).
+The one open item is the mutant draw, whose new survivor is in
+``runs/mutants.rst``, section ECO 1, and in ``signoff/pending``.
+
+.. list-table:: Release 1.4 (S29) against ECO 1 (S30), slow / fast corner
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - ECO 1
+   * - Cells added, resized, removed
+     - 
+     - 389, 0, 0
+   * - Nets rerouted
+     - 
+     - 816
+   * - Standard cells as placed
+     - 35,467
+     - 35,856
+   * - Setup, ``func`` and ``capture``
+     - +0.655 / +3.051 ns
+     - +0.655 / +3.052 ns
+   * - Setup, ``shift``
+     - +3.825 / +6.645 ns
+     - +3.730 / +6.601 ns
+   * - Hold, ``func``
+     - +0.205 / +0.101 ns
+     - +0.203 / +0.101 ns
+   * - Hold, ``capture``
+     - +0.205 / +0.094 ns
+     - +0.203 / +0.094 ns
+   * - Hold, ``shift``
+     - +0.205 / +0.101 ns
+     - +0.203 / +0.069 ns
+   * - Insertion / skew, slow, ``func``: ``rx_clk``
+     - 1.798 / 0.130 ns
+     - 1.800 / 0.129 ns
+   * - Insertion / skew, slow, ``func``: ``tx_clk``
+     - 2.279 / 0.181 ns
+     - 2.282 / 0.184 ns
+   * - Insertion / skew, slow, ``func``: ``hclk``
+     - 1.111 / 0.023 ns
+     - 1.141 / 0.050 ns
+   * - Insertion / skew, slow, ``shift``: ``scan_clk``
+     - 2.611 / 0.198 ns
+     - 2.612 / 0.196 ns
+   * - Insertion / skew, fast, ``func``: ``rx_clk``, ``tx_clk``, ``hclk``
+     - 0.791 / 0.084, 0.983 / 0.108, 0.487 / 0.025 ns
+     - 0.791 / 0.082, 0.983 / 0.106, 0.489 / 0.025 ns
+   * - Insertion / skew, fast, ``shift``: ``scan_clk``
+     - 1.134 / 0.108 ns
+     - 1.133 / 0.106 ns
+   * - Standard-cell power, full load and idle (typical corner)
+     - 36.000 / 3.478 mW (9.7%)
+     - 36.200 / 3.638 mW (10.1%)
+   * - Sign-off's workload power, macros included
+     - 52.85 mW
+     - 53.01 mW
+   * - Static IR drop, worst rail
+     - 0.413%
+     - 0.414%
+   * - Run time, this machine at 8 threads
+     - 284 s from synthesis to the release GDS
+     - 16 s for the ECO stage, final report and GDS
+
+The worst hold of ECO 1 is ``scan_en`` to the scan enable of a new
+register-port flop in ``shift`` at the fast corner, +0.069 ns, through the
+buffer that took one load off a full ``scan_en`` net. The shift setup falls
+by 0.095 ns on the new flops' scan paths, with 3.73 ns left. Insertion and
+skew are the clock check's on the ECO's hand-off parasitics, in every mode at
+both corners (all nine corner and mode runs passed).
+
+The own scripts of S30 on the ECO layout: port traces against release 1.4
+(eleven runs at both periods, the ID value accepted, TRACE PASS), the
+counter_clear run on the final and the resynthesized netlist, the clock
+controller (14 captures), the four-state reset check on the patched RTL and
+the netlist, the scan shift through all eight chains, the gating check
+(94.0% gated), the clock check, all passed. The cell breakdown then failed:
+its classes did not know the ECO's 309 cells that are neither flops nor
+repair buffers. The script learnt an ECO stage (commit 999ee9c), and it and
+the checks that follow it in the sequence, which had not run, were run on
+S30's layout in the same clone: cell breakdown PASS (20 flops, 289 gates and
+copied leaves, 65 repair and 15 hold buffers), idle power 3.638 of 36.200 mW
+(10.07%, PASS), power classes PASS and its fault cases.
+
+The release runs on the same builds: S31 (``signoff run
+signoff/dunmore_rpt.toml --release``) ended in SIGNOFF PASS with 30 checks
+passed and the record at 18 of 18. S32 (the same for
+``dunmore_rpt_eco1``) passed 30 checks, the record at 18 of 18 among them,
+and failed the mutant draw, which a release takes as it stands, whatever the
+pending list says:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1020 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL dunmore_rpt_eco1 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+Not run: the kit's extra DRC rules in the release runs (as in every release
+of over 10,000 cells), and ECO 1 on the 135 MHz grade and the compact
+derivative, which keep release 1.4's function.
