@@ -1,6 +1,6 @@
 diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
---- a/tb/dunmore_rpt_tb.sv	2026-12-24 04:15:07.965851786 +0000
-+++ b/tb/dunmore_rpt_tb.sv	2026-12-24 07:22:15.230473557 +0000
+--- a/tb/dunmore_rpt_tb.sv	2026-12-24 07:54:59.237588542 +0000
++++ b/tb/dunmore_rpt_tb.sv	2026-12-24 07:56:13.821533567 +0000
 @@ -517,13 +517,11 @@
      set_link_hop(8'h05);
    endtask
@@ -146,7 +146,7 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
      end
  
      // fields and clamps
-@@ -1681,6 +1780,642 @@
+@@ -1681,6 +1780,666 @@
      dn_bc_path.loss_ppm = 0;
    endtask
  
@@ -183,6 +183,29 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
 +      stray_phase = (stray_phase + 1) % stray_every;
 +      if (stray_phase == 0 && up_link.inject.size() < 2) begin
 +        up_link.inject.push_back({KIND_BODY, 64'h5757_0000_0000_0000});
++      end
++    end
++  end
++
++  // idle words until the sync word
++  // After every release of tx_rst_n, dn_word must send idle words until the first sync word, with no other
++  // word before it. The run turns this on before the first reset of bring_up, so that it covers start-up.
++  bit sync_wait_check = 0;
++  bit sync_awaited = 1;
++  int sync_waits_checked = 0;
++
++  always @(negedge tx_clk) begin
++    if (sync_wait_check) begin
++      if (!tx_rst_n) begin
++        sync_awaited = 1;
++      end else if (sync_awaited) begin
++        if (dn_word[65:64] === KIND_SYNC && sync_data_good(dn_word[63:0]) === 1'b1) begin
++          sync_awaited = 0;
++          sync_waits_checked++;
++        end else if (dn_word !== {KIND_IDLE, 64'h0}) begin
++          fail($sformatf("dn_word sent %h after tx_rst_n before the first sync word", dn_word));
++          sync_awaited = 0;
++        end
 +      end
 +    end
 +  end
@@ -783,23 +806,25 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
 +      fail($sformatf("COUNTER_CLEAR reads 0x%08h", value));
 +    end
 +    offer_packets(40, 1, 32, 30);
-+    $display("counter_clear: %0d clears checked", clears_checked);
++    $display("counter_clear: %0d clears checked, dn_word idle until the sync word after %0d tx_rst_n releases",
++             clears_checked, sync_waits_checked);
 +  endtask
 +
    initial begin
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
-@@ -1702,6 +2437,9 @@
+@@ -1702,6 +2461,10 @@
      sink.random_state = random_seed(seed, 25);
      rpt_tb_ref::ack_path_ns = (up_bc_path.delay + 2) * period_ns;
      watchdog_ns = 400000.0;
 +    if (test_name == "counter_clear") begin
 +      watchdog_ns = 5000000.0;
++      sync_wait_check = 1;
 +    end
      if (test_name == "sync") begin
        dn_link.delay = 90;
        dn_bc_path.delay = 90;
-@@ -1720,6 +2458,7 @@
+@@ -1720,6 +2483,7 @@
        "ahb": run_ahb();
        "local": run_local();
        "random": run_random();
@@ -808,8 +833,8 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
      endcase
      finish_run(30000);
 diff -ru a/tb/rpt_tb_pkg.sv b/tb/rpt_tb_pkg.sv
---- a/tb/rpt_tb_pkg.sv	2026-12-24 04:15:07.966185430 +0000
-+++ b/tb/rpt_tb_pkg.sv	2026-12-24 04:21:13.751391826 +0000
+--- a/tb/rpt_tb_pkg.sv	2026-12-24 07:54:59.238437472 +0000
++++ b/tb/rpt_tb_pkg.sv	2026-12-24 07:54:59.259416067 +0000
 @@ -29,6 +29,7 @@
    localparam logic [7:0] REG_PAUSE_WORDS = 8'h14;
    localparam logic [7:0] REG_PAUSE_PACKETS = 8'h18;
