@@ -2106,6 +2106,17 @@ its ports.
      - Mixed local and forwarded packets with random ``m_axis_tready``
    * - random
      - Mixed traffic and faults from a seed
+   * - counter_clear
+     - ECO 1 bench only, on the patched RTL. COUNTER_CLEAR writes to each
+       group and to both, on an idle link with every counter non-zero and in
+       traffic with errors, a counter at 0xFFFF cleared while its events go
+       on, writes moved across the ``hclk`` phases under an event on every
+       cycle, back-to-back writes, writes of 0 and of bits ``[31:2]``, the
+       read-back of 0, writes during and just before each link reset and in
+       the first cycle after each reset, and ``hresetn`` at 28 times after a
+       write. Each group must read the events counted since a clearing edge
+       within the specified bounds, with 500 ns allowed between an event and
+       what the bench sees of it at a port.
 
 The sign-off command also runs the bench on the netlists. The pause run there
 shows that the rx gate reopens with real clock gates.
