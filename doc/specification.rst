@@ -1966,8 +1966,13 @@ and just before each link reset and in the first cycle after each reset
 ends, lets ``hresetn`` fall during a clear, writes back-to-back clears and
 writes that clear nothing, and clears an idle link. It holds every counter
 between the events certain after the latest possible clearing edge and those
-possible after the earliest. The twelve released runs are unchanged but for
-the ID value. Because the sign-off command takes twelve runs at most in a
+possible after the earliest. The twelve released runs keep their stimulus. Beside
+the ID value, the run ahb changes in its expected counts alone: its write of
+all ones to 0x24, an unmapped address in release 1.4, clears both groups in
+the ECO design, so the bench counts from 0 after it. The run cannot tell an
+event lost at the clearing edge from one counted at an edge a cycle earlier,
+which the interface also allows, so it checks the bounds only, with 500 ns
+allowed between an event and what the bench sees of it at a port. Because the sign-off command takes twelve runs at most in a
 bench, ``counter_clear`` is a second bench of the same top there, run on the
 RTL, and ``make eco1-netlist-runs`` runs it on the ECO's final netlist and
 the resynthesized one.
