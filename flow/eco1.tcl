@@ -222,8 +222,8 @@ proc tree_nets {root} {
 # enable tree whose nets are all full, the nearest net gives one of its loads to a new buffer, and
 # the new flops join that. Where every clock net at the reference's depth is full, the nearest one's
 # driver is copied beside it onto its input net, with its wire rule, and the copy drives the new
-# flops.
-set net_loads [dict create]
+# flops. A net's loads are counted from its pins alone: a new cell joins its nets as it is made, so
+# a net chosen for an earlier new flop already shows that flop.
 proc spare_net {root inverted near {split 0} {level -1}} {
     lassign [$near getLocation] x y
     set best ""
@@ -243,9 +243,6 @@ proc spare_net {root inverted near {split 0} {level -1}} {
             set nearest_distance $distance
         }
         set sinks [expr {[llength [$net getITerms]] - 1}]
-        if {[dict exists $::net_loads [$net getName]]} {
-            incr sinks [dict get $::net_loads [$net getName]]
-        }
         if {$sinks >= 8} {
             continue
         }
@@ -263,7 +260,6 @@ proc spare_net {root inverted near {split 0} {level -1}} {
     if {$best eq ""} {
         utl::error FLW 964 "ECO 1: the tree of [$root getName] has no net with room for another load."
     }
-    dict incr ::net_loads [$best getName]
     return $best
 }
 
@@ -271,13 +267,9 @@ proc copy_leaf {net near} {
     set driver [[net_driver $net] getInst]
     set input [pin_net $driver A]
     set sinks [expr {[llength [$input getITerms]] - 1}]
-    if {[dict exists $::net_loads [$input getName]]} {
-        incr sinks [dict get $::net_loads [$input getName]]
-    }
     if {$sinks >= 8} {
         utl::error FLW 967 "ECO 1: [$input getName], which drives the clock leaf [$net getName], has no room."
     }
-    dict incr ::net_loads [$input getName]
     # The copy drives only the few new flops beside it, so it takes the four-fold buffer where the
     # leaf's own is larger: a sixteen-fold copy drew 21 uW in idle for four flops.
     set master [[$driver getMaster] getName]
