@@ -4,7 +4,7 @@
 ECO1_BUILD := $(ROOT)/build/eco1
 ECO1_SRC := $(ECO1_BUILD)/src
 ECO1_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
-ECO1_TB_RUNS := $(TB_RUNS) counter_clear
+ECO1_TB_RUNS := $(TB_RUNS)
 
 .PHONY: eco1-sources eco1-sim eco1-sim-all eco1-synth eco1 ci-function-eco1
 
@@ -94,10 +94,10 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb
 eco1: $(ECO1_RESULTS)/6_final.gds
 
 # ECO RUNS ON NETLISTS
-# The sign-off command takes at most twelve runs in a bench and runs the ECO's own runs, a second
-# bench, on the RTL alone. They run here on a netlist in the four-state simulator: the ECO's final
-# netlist and the resynthesized one by default. On a netlist without the clear they must fail.
-ECO1_RUNS := counter_clear
+# The patched bench's run ahb holds the checks of COUNTER_CLEAR. It runs here on a netlist in the
+# four-state simulator: the ECO's final netlist and the resynthesized one by default. On a netlist
+# without the clear it must fail.
+ECO1_RUNS := ahb
 ECO1_RUN_NETLISTS ?= $(ECO1_RESULTS)/6_final.v $(ECO1_SYNTH)/dunmore_rpt.v
 ECO1_RUN_BUILD ?= $(ECO1_BUILD)/netlist_runs
 
@@ -132,5 +132,5 @@ eco1-netlist-runs-fault: eco1-sources
 	! $(MAKE) --no-print-directory eco1-netlist-run ECO1_RUN_NETLIST=$(FLOW_RESULTS)/3_3_place_gp.v \
 	    ECO1_RUN_DIR=$(ECO1_RUN_BUILD)/fault > $(ECO1_RUN_BUILD)/fault.log 2>&1
 	@tail -4 $(ECO1_RUN_BUILD)/fault.log
-	@grep -q 'counter_clear on .*: FAIL' $(ECO1_RUN_BUILD)/fault.log
+	@grep -q 'ahb on .*: FAIL' $(ECO1_RUN_BUILD)/fault.log
 	@echo "the ECO's run fails on the release netlist as expected"

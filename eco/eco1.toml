@@ -1,5 +1,6 @@
 # ECO 1
-# bench run: counter_clear
+# The checks of COUNTER_CLEAR stand in the patched bench's run ahb.
+# bench runs: main bench only
 
 # Clear handshakes
 [[crossing]]

@@ -1,6 +1,6 @@
 diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
---- a/tb/dunmore_rpt_tb.sv	2026-12-24 07:54:59.237588542 +0000
-+++ b/tb/dunmore_rpt_tb.sv	2026-12-24 07:56:13.821533567 +0000
+--- a/tb/dunmore_rpt_tb.sv	2026-12-24 15:10:26.711405318 +0000
++++ b/tb/dunmore_rpt_tb.sv	2026-12-24 17:04:37.417553560 +0000
 @@ -517,13 +517,11 @@
      set_link_hop(8'h05);
    endtask
@@ -146,7 +146,7 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
      end
  
      // fields and clamps
-@@ -1681,6 +1780,666 @@
+@@ -1681,6 +1780,850 @@
      dn_bc_path.loss_ppm = 0;
    endtask
  
@@ -155,6 +155,12 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
 +  // bench sees of it at a port, in either direction. COUNT_MARGIN_NS allows for that, enough for a
 +  // resend or a sync word that waits behind a 32-word packet.
 +  localparam real COUNT_MARGIN_NS = 500.0;
++  // With no traffic, and only bad words at dn_bc and stray words at up_word to count, the bench takes an
++  // event as counted within 8 link cycles of the port, so that a clearing edge is placed to within that.
++  // The design counts them 4 cycles after the port (input register, second stage, decode or check,
++  // counter). The interface gives no figure, so this is the bench's own bound.
++  localparam int ERROR_MARGIN_CYCLES = 8;
++  real edge_margin_ns = COUNT_MARGIN_NS;
 +  localparam real CLEAR_LIMIT_NS = 1000.0;
 +  localparam int CLEARED_READ_HCLK = 150;     // 3 us, after which a read shows the count since the edge
 +  localparam int CRAFTED_ID = 32'h7000_0000;
@@ -265,8 +271,8 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
 +    edge_to[1] = tx_to;
 +    counter_bounds(low, high);
 +    for (int g = 0; g < 2; g++) begin
-+      certain_late[g] = low_from(edge_to[g] + COUNT_MARGIN_NS);
-+      possible_early[g] = high_until(edge_from[g] - COUNT_MARGIN_NS);
++      certain_late[g] = low_from(edge_to[g] + edge_margin_ns);
++      possible_early[g] = high_until(edge_from[g] - edge_margin_ns);
 +    end
 +    for (int i = 0; i < COUNTER_COUNT; i++) begin
 +      group = i < TX_PACKETS ? 0 : 1;
@@ -676,9 +682,164 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
 +      edge_from[g] = second[g] ? second_at : (first[g] ? first_at : -1.0);
 +      edge_to[g] = edge_from[g] + CLEAR_LIMIT_NS;
 +    end
++    // Only the error streams count here, so a clearing edge before the second write's data phase shows
++    // as events counted from before it, even when that edge served the first write.
++    edge_margin_ns = ERROR_MARGIN_CYCLES * period_ns;
 +    check_since_clear(edge_from[0], edge_to[0], edge_from[1], edge_to[1],
 +                      $sformatf("clears 0x%0h and 0x%0h with data phases %.0f hclk cycles apart", first, second,
 +                                (second_at - first_at) / hclk_period_ns));
++    edge_margin_ns = COUNT_MARGIN_NS;
++  endtask
++
++  // REPLAY UNIT AFTER IDLE
++  // Checks of the transmit side around the replay unit's clock gate, which closes while the link is idle
++  // and stops the unit's timer. Each starts from a long idle.
++
++  // tx_rst_n alone in mid-traffic, while the downstream model, which is not reset, goes on sending acks
++  // and naks through the reset and after it, as a real downstream hop does (Resets, tx_rst_n). dn_word
++  // must send only idle words until the first sync word, which the check of every run sees, and the
++  // link must come up again.
++  task automatic tx_reset_with_naks();
++    int waits_before;
++    waits_before = sync_waits_checked;
++    dn_link.word_loss_ppm = 20000;
++    offer_packets(60, 1, 32, 30);
++    tx_cycles(400);
++    @(negedge tx_clk);
++    #(period_ns * 0.45);
++    tx_reset_start();
++    rpt_tb_ref::count_widen(RX_FLUSHED, rpt_tb_ref::ring_words.size() + 40);
++    tx_cycles(23);
++    tx_rst_n <= 1;
++    tx_cycles(200);
++    wait_link_up("after tx_rst_n in traffic with naks");
++    dn_link.word_loss_ppm = 0;
++    tx_cycles(300);
++    rpt_tb_ref::link_reset_settled();
++    drain(30000);
++    if (sync_waits_checked != waits_before + 1) begin
++      fail($sformatf("%0d sync words seen after one tx_rst_n in traffic", sync_waits_checked - waits_before));
++    end
++  endtask
++
++  // The header of one packet and a nak of it, in tx_clk cycles counted alike at both ports.
++  longint watch_cycle = 0;
++  bit watch_on = 0;
++  logic [7:0] watch_seq;
++  longint watch_header = -1;
++  longint watch_nak = -1;
++
++  always @(negedge tx_clk) begin
++    watch_cycle++;
++    if (watch_on) begin
++      if (watch_header < 0 && dn_word[65:64] === KIND_HEADER && dn_word[7:0] === watch_seq) begin
++        watch_header = watch_cycle;
++      end
++      if (watch_nak < 0 && watch_header >= 0 && dn_bc === bc_make(1'b0, BC_NAK, watch_seq)) begin
++        watch_nak = watch_cycle;
++      end
++    end
++  end
++
++  // HOLDOFF exactly: a nak'd packet is resent unless its last transmission started fewer than HOLDOFF
++  // cycles before the nak arrived (Transmitter). Each trial sends one packet after an idle, loses it
++  // quietly downstream and naks it close to HOLDOFF cycles after its header was at dn_word.
++  task automatic holdoff_after_idle();
++    localparam int HOLDOFF_SET = 100;
++    localparam int TIMEOUT_SET = 600;
++    logic [7:0] target;
++    int offsets[6] = '{-2, -1, 0, 1, -1, 0};
++    int idles[6] = '{1500, 3000, 5000, 2500, 7000, 4000};
++    longint distance;
++    int resends_before;
++    int waited;
++    bit below_seen;
++    bit at_seen;
++    reg_write(REG_HOLDOFF, HOLDOFF_SET);
++    reg_write(REG_TIMEOUT, TIMEOUT_SET);
++    config_settle();
++    monitor.holdoff = HOLDOFF_SET;
++    monitor.timeout = TIMEOUT_SET;
++    below_seen = 0;
++    at_seen = 0;
++    foreach (offsets[k]) begin
++      drain(20000);
++      tx_cycles(idles[k]);
++      watch_seq = monitor.next;
++      watch_header = -1;
++      watch_nak = -1;
++      watch_on = 1;
++      lose_quietly(4, target);
++      while (watch_header < 0) begin
++        tx_cycles(1);
++      end
++      while (watch_cycle < watch_header + HOLDOFF_SET + offsets[k] - 2) begin
++        tx_cycles(1);
++      end
++      resends_before = monitor.resends;
++      inject_bc(bc_make(1'b0, BC_NAK, target));
++      waited = 0;
++      while (monitor.resends == resends_before && waited < 40) begin
++        tx_cycles(1);
++        waited++;
++      end
++      watch_on = 0;
++      // A word is at dn_word in the cycle after the edge that registers it, and a word at dn_bc in the
++      // cycle before the edge that takes it, as the latency budgets count (Latency budgets). The watch
++      // sees both in the middle of the cycle after those edges, so the nak's cycle is one less.
++      distance = watch_nak - watch_header - 1;
++      $display("HOLDOFF trial after %0d idle cycles: nak %0d cycles after the header, %0s", idles[k], distance,
++               monitor.resends == resends_before ? "not resent" : "resent");
++      if (watch_nak < 0) begin
++        fail("the nak of the HOLDOFF trial was not seen at dn_bc");
++      end else if (distance >= HOLDOFF_SET && monitor.resends == resends_before) begin
++        fail($sformatf("a nak %0d cycles after the header, after %0d idle cycles, was not resent (HOLDOFF %0d)",
++                       distance, idles[k], HOLDOFF_SET));
++      end else if (distance < HOLDOFF_SET && monitor.resends != resends_before) begin
++        fail($sformatf("a nak %0d cycles after the header, after %0d idle cycles, was resent (HOLDOFF %0d)",
++                       distance, idles[k], HOLDOFF_SET));
++      end
++      below_seen |= (distance == HOLDOFF_SET - 1);
++      at_seen |= (distance == HOLDOFF_SET);
++      downstream.send_naks = 1;
++      drain(20000);
++    end
++    if (!below_seen || !at_seen) begin
++      fail("the HOLDOFF trials did not put a nak both 1 cycle before and at HOLDOFF");
++    end
++  endtask
++
++  // TIMEOUT: a packet whose last transmission started TIMEOUT cycles ago or more is resent, at most
++  // TIMEOUT + WINDOW + 16 cycles after it (Transmitter). Each trial loses one packet quietly after an idle.
++  task automatic timeout_after_idle();
++    localparam int TIMEOUT_SET = 600;
++    logic [7:0] target;
++    int idles[3] = '{2000, 6000, 12000};
++    longint sent_at;
++    longint distance;
++    int resends_before;
++    int waited;
++    foreach (idles[k]) begin
++      drain(20000);
++      tx_cycles(idles[k]);
++      lose_quietly(4, target);
++      sent_at = monitor.sent_cycle[target];
++      resends_before = monitor.resends;
++      waited = 0;
++      while (monitor.resends == resends_before && waited < TIMEOUT_SET + window_param + 100) begin
++        tx_cycles(1);
++        waited++;
++      end
++      distance = monitor.sent_cycle[target] - sent_at;
++      if (monitor.resends == resends_before) begin
++        fail($sformatf("no timeout resend of a packet sent after %0d idle cycles", idles[k]));
++      end else if (distance < TIMEOUT_SET || distance > TIMEOUT_SET + monitor.window + 16) begin
++        fail($sformatf("a timeout resend after %0d idle cycles came %0d cycles after the packet, allowed %0d to %0d",
++                       idles[k], distance, TIMEOUT_SET, TIMEOUT_SET + monitor.window + 16));
++      end
++      downstream.send_naks = 1;
++    end
++    drain(20000);
 +  endtask
 +
 +  task automatic run_counter_clear();
@@ -766,6 +927,19 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
 +    for (int gap = 1; gap <= 12; gap++) begin
 +      clear_twice(gap % 3 == 0 ? 32'h1 : 32'h3, gap % 3 == 1 ? 32'h2 : 32'h3, gap);
 +    end
++    // A second write after the first clearing edge, while the handshake that carried it has not yet
++    // returned, must give a clearing edge of its own (Counter clear: a second write gives a second clear
++    // that follows the first). The gaps reach past the whole handshake of either group.
++    for (int gap = 13; gap <= 48; gap++) begin
++      clear_twice(32'h3, 32'h3, gap);
++    end
++    // Gaps of 4 to 7 hclk cycles put the second write just after the first clearing edge, while its
++    // acknowledge is still on the way back; they repeat at other phases of the link clocks.
++    for (int pass = 0; pass < 6; pass++) begin
++      for (int gap = 4; gap <= 7; gap++) begin
++        clear_twice(32'h3, 32'h3, gap);
++      end
++    end
 +    quiet_clear(32'h3, 1, 1, 0, 0, "clear after back-to-back clears");
 +
 +    // link resets
@@ -799,6 +973,16 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
 +    end
 +    $display("hresetn during a clear: %0d groups cleared, %0d kept", hresetn_clears, hresetn_kept);
 +
++    // the replay unit after idle
++    tx_reset_with_naks();
++    holdoff_after_idle();
++    timeout_after_idle();
++    reg_write(REG_HOLDOFF, 32'h80);
++    reg_write(REG_TIMEOUT, 32'h400);
++    config_settle();
++    monitor.holdoff = 128;
++    monitor.timeout = 1024;
++
 +    // traffic after a last clear, for the final counter check
 +    quiet_clear(32'h3, 1, 1, 0, 0, "last clear");
 +    reg_read(REG_COUNTER_CLEAR, value);
@@ -813,28 +997,34 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
    initial begin
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
-@@ -1702,6 +2461,10 @@
+@@ -1702,6 +2645,12 @@
      sink.random_state = random_seed(seed, 25);
      rpt_tb_ref::ack_path_ns = (up_bc_path.delay + 2) * period_ns;
      watchdog_ns = 400000.0;
-+    if (test_name == "counter_clear") begin
++    // The ahb run also takes the checks of COUNTER_CLEAR, which need a longer watchdog.
++    if (test_name == "ahb") begin
 +      watchdog_ns = 5000000.0;
-+      sync_wait_check = 1;
 +    end
++    // Every run checks dn_word from the first reset of bring_up on.
++    sync_wait_check = 1;
      if (test_name == "sync") begin
        dn_link.delay = 90;
        dn_bc_path.delay = 90;
-@@ -1720,6 +2483,7 @@
-       "ahb": run_ahb();
+@@ -1717,7 +2666,10 @@
+       "rx_reset": run_rx_reset();
+       "tx_reset": run_tx_reset();
+       "h_reset": run_h_reset();
+-      "ahb": run_ahb();
++      "ahb": begin
++        run_ahb();
++        run_counter_clear();
++      end
        "local": run_local();
        "random": run_random();
-+      "counter_clear": run_counter_clear();
        default: fail($sformatf("unknown run %s", test_name));
-     endcase
-     finish_run(30000);
 diff -ru a/tb/rpt_tb_pkg.sv b/tb/rpt_tb_pkg.sv
---- a/tb/rpt_tb_pkg.sv	2026-12-24 07:54:59.238437472 +0000
-+++ b/tb/rpt_tb_pkg.sv	2026-12-24 07:54:59.259416067 +0000
+--- a/tb/rpt_tb_pkg.sv	2026-12-24 15:10:26.711936994 +0000
++++ b/tb/rpt_tb_pkg.sv	2026-12-24 15:10:26.720682321 +0000
 @@ -29,6 +29,7 @@
    localparam logic [7:0] REG_PAUSE_WORDS = 8'h14;
    localparam logic [7:0] REG_PAUSE_PACKETS = 8'h18;

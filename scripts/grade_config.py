@@ -93,11 +93,15 @@ def eco_config(text, name, extra, bench, runs):
     text = replace(text, 'synth = "$build/synth/dunmore_rpt.v"', f'synth = "build/{name}/synth/dunmore_rpt.v"', 1,
                    "synthesized netlist")
     # The sign-off command takes twelve runs at most in a bench, and the released bench has twelve, so
-    # the ECO's own runs are a second bench of the same top.
-    files = ", ".join(f'"build/{name}/src/{path}"' for path in bench["files"])
-    plusargs = ", ".join(f'"+test={run} +seed=1"' for run in runs)
-    extra_bench = (f'\n[[extra_bench]]\ntop = "{bench["top"]}"\nfiles = [{files}]\n'
-                   f'timescale = "{bench["timescale"]}"\nplusargs = [{plusargs}]\n')
+    # runs of the ECO's own would be a second bench of the same top. Such a bench counts for coverage
+    # and mutants, but not at a release, so an ECO whose checks all stand in the main bench's runs
+    # names none.
+    extra_bench = ""
+    if runs:
+        files = ", ".join(f'"build/{name}/src/{path}"' for path in bench["files"])
+        plusargs = ", ".join(f'"+test={run} +seed=1"' for run in runs)
+        extra_bench = (f'\n[[extra_bench]]\ntop = "{bench["top"]}"\nfiles = [{files}]\n'
+                       f'timescale = "{bench["timescale"]}"\nplusargs = [{plusargs}]\n')
     return header + text + "\n" + extra + extra_bench
 
 
@@ -153,8 +157,9 @@ def main():
         with open(f"eco/{args.eco}.toml") as handle:
             extra = handle.read()
         runs = re.findall(r"^# bench run: (\w+)$", extra, re.M)
-        if not runs:
-            fail(f"eco/{args.eco}.toml names no bench run of its own ('# bench run: NAME')")
+        if not runs and not re.search(r"^# bench runs: main bench only$", extra, re.M):
+            fail(f"eco/{args.eco}.toml names no bench run of its own ('# bench run: NAME') "
+                 "and does not say '# bench runs: main bench only'")
         with open(args.design) as handle:
             design_data = json.load(handle)
         with open(args.config) as handle:
