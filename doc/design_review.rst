@@ -14,7 +14,9 @@ release 1.3 (D1 to D6), before its layout was judged. The entry clock gates of
 release 1.4, a change of the clock structure for power, were reviewed in the
 same way before the RTL changed (K1 to K7). The plan of ECO 1, a counter clear
 added to the 120 MHz grade's routed layout for release 1.5, was reviewed the same
-way before the RTL patch was written (M1 to M12). Each fix is now in the
+way before the RTL patch was written (M1 to M12). Release 1.5 was read again
+for release 1.5.1 (N1 to N4). The counter clear cases of release 1.5's run
+counter_clear now stand in the ECO 1 bench's run ahb. Each fix is now in the
 specification, in the integration notes or in *Dunmore-RPT interface*.
 
 A serious finding loses or corrupts data, hangs the link or misses a
@@ -461,7 +463,7 @@ that covers the case. Results are kept in ``runs/``.
        ``hresetn`` passes a second synchronizer bit and clears the
        acknowledge and blocks the gate request on clock edges, so a clear
        pulse that has started always finishes.
-     - run counter_clear (``hresetn`` during a clear, all eight counters
+     - ECO 1 run ahb (``hresetn`` during a clear, all eight counters
        alike); crossings check with the new synchronizer listed
    * - M2
      - The nearest ``tx_clk`` leaf beside ``u_tx_cfg`` may be that of a leaf
@@ -474,7 +476,7 @@ that covers the case. Results are kept in ``runs/``.
        gate as its root and is never taken. A first layout (run F7) took
        nets with room at any depth, and ``tx_clk`` skew at the slow corner
        came out at 0.643 ns against 0.6 ns.
-     - run counter_clear on the ECO netlist (clear of an idle link);
+     - ECO 1 run ahb on the ECO netlist (clear of an idle link);
        ``make clock-check`` on the ECO layout
    * - M3
      - The leaves drive up to 8 flops, the Liberty fanout limit. A ninth sink
@@ -495,7 +497,7 @@ that covers the case. Results are kept in ``runs/``.
      - serious
      - A run ``counter_clear`` in the testbench patch, written from
        *Dunmore-RPT interface*, section Counter clear.
-     - run counter_clear
+     - ECO 1 run ahb
    * - M5
      - The transmit clear also gives one edge to the local buffer, its macros
        and the skid buffer behind ``u_local_gate``, which no other unit
@@ -504,25 +506,25 @@ that covers the case. Results are kept in ``runs/``.
      - The run clears the transmit counters with the link idle and with
        ``m_axis_tready`` held low, and the port traces must stay as
        expected.
-     - run counter_clear
+     - ECO 1 run ahb
    * - M6
      - The latency figures leave out the cycle to the gated edge and the
        acknowledge's own cycles: 82 ns, not 73 ns, and 268 ns, not 170 ns.
      - minor
      - Corrected in the specification. Both stay within 1 us.
-     - run counter_clear (reads at the interface's bounds)
+     - ECO 1 run ahb (reads at the interface's bounds)
    * - M7
      - With ``rx_rst_n`` held for 10 us, a write at 1 us and a read at 5 us
        return the copy from before the reset, against the 3 us rule.
      - minor
      - The interface counts the 3 us from the end of the link reset as well.
-     - run counter_clear (write during each link reset)
+     - ECO 1 run ahb (write during each link reset)
    * - M8
      - The read-after-write rule covers COUNTER_CLEAR, which reads 0, and
        the order of the two groups' clearing edges is not stated.
      - minor
      - The rule is for RW registers. The order of the two groups is free.
-     - run counter_clear (read right after a write, both bits together)
+     - ECO 1 run ahb (read right after a write, both bits together)
    * - M9
      - 128 loads at 8 a net need at least 18 buffers a group, and the
        counters sit beside the register port, not in the east half.
@@ -554,3 +556,43 @@ that covers the case. Results are kept in ``runs/``.
        command and every own script on the ECO layout and writes its
        hand-off views.
      - ``make signoff`` (ECO 1 record in ``runs/``)
+   * - N1
+     - The mutant with the replay root gate's request stuck at 1 changes
+       ``dn_word``: the port-trace comparison saw a word before the sync
+       episode after ``tx_rst_n``, and no bench check looks there.
+     - serious
+     - The word is the first sync word, one ``tx_clk`` cycle early, not a
+       data word: the mutant's replay unit is clocked already when the
+       configuration loads, where the released gate opens a cycle after
+       the request. The interface bounds that latency from above only. The
+       released design sends nothing before the sync episode.
+     - every run of the ECO 1 bench (idle ``dn_word`` until the first sync
+       word); ECO 1 run ahb (``tx_rst_n`` in traffic with acks and naks
+       going on, HOLDOFF and TIMEOUT after idles); ``runs/mutants.rst``
+   * - N2
+     - At a release the extra bench does not count, so the mutant that only
+       counter_clear caught is lost to the release's draw.
+     - serious
+     - The counter clear checks moved into the run ahb of the ECO 1 bench,
+       which already writes 0x24 and stays out of the port-trace
+       comparison. The ECO configuration has no extra bench.
+     - ECO 1 run ahb; ``signoff run ... --release`` for ``dunmore_rpt_eco1``
+   * - N3
+     - The clear's checks miss a second write lost inside one handshake and
+       an event counted at the clearing edge.
+     - serious
+     - The second-write cases are judged to 8 link cycles, so a clearing
+       edge before the second write shows. An event counted at the clearing
+       edge reads like a clearing edge one cycle earlier, which the
+       interface allows, so no port check can tell them apart.
+     - ECO 1 run ahb (fails on a copy that loses the second write;
+       passes on a copy that counts the edge's event)
+   * - N4
+     - Idle power rose by 0.160 mW against 0.08 mW planned.
+     - minor
+     - The new flops take the planned figure; the rest is leaf wire to
+       new flops far from their leaf buffers and the two leaf copies. The
+       ECO script counted each new flop twice on its leaf and so judged
+       leaves full too early; counted once, idle power is 3.618 mW, 0.140 mW
+       above release 1.4.
+     - ``make power-ratio`` on the ECO layout; ``runs/eco1.rst``

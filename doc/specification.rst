@@ -1956,32 +1956,47 @@ the figures of the frozen check:
 Tests of ECO 1
 ~~~~~~~~~~~~~~
 
-The testbench patch sets the ID value to 0x52505402 and adds the run
-``counter_clear``, written from *Dunmore-RPT interface*, section Counter
-clear, by someone other than the RTL patch's author. It clears each group
-alone and both together in traffic while every counter counts errors,
-clears counters that stand at 0xFFFF, sweeps the write across the link
-clocks' phases against event streams on every cycle, writes clears during
+The testbench patch sets the ID value to 0x52505402 and adds the checks of
+COUNTER_CLEAR, written from *Dunmore-RPT interface*, section Counter clear,
+by someone other than the RTL patch's author. Since release 1.5.1 they run
+at the end of the run ahb, which already writes all ones to 0x24 and is
+left out of the port-trace comparison; in release 1.5 they were a run
+``counter_clear`` of their own, which the sign-off command took as a second
+bench, and a second bench does not count at a release. The checks clear each
+group alone and both together in traffic while every counter counts errors,
+clear counters that stand at 0xFFFF, sweep the write across the link
+clocks' phases against event streams on every cycle, write clears during
 and just before each link reset and in the first cycle after each reset
-ends, lets ``hresetn`` fall during a clear, writes back-to-back clears and
-writes that clear nothing, and clears an idle link. It holds every counter
-between the events certain after the latest possible clearing edge and those
-possible after the earliest. The twelve released runs keep their stimulus. Beside
-the ID value, the run ahb changes in its expected counts alone: its write of
-all ones to 0x24, an unmapped address in release 1.4, clears both groups in
-the ECO design, so the bench counts from 0 after it. The run cannot tell an
-event lost at the clearing edge from one counted at an edge a cycle earlier,
-which the interface also allows, so it checks the bounds only, with 500 ns
-allowed between an event and what the bench sees of it at a port. Because the sign-off command takes twelve runs at most in a
-bench, ``counter_clear`` is a second bench of the same top there, run on the
-RTL, and ``make eco1-netlist-runs`` runs it on the ECO's final netlist and
-the resynthesized one.
+ends, let ``hresetn`` fall during a clear, write back-to-back clears and
+second writes while the first clear is on its way, write values that clear
+nothing, and clear an idle link. They hold every counter between the events
+certain after the latest possible clearing edge and those possible after the
+earliest. Where the interface fixes the outcome at the ports, the table of
+runs below says which case checks it, and where it leaves it free.
 
-Measured in run S30, against the estimates above: 389 cells added (about
-400), of which 20 flops, 2 copies of full clock leaves and 2 buffers taken
-off full ``scan_en`` nets; idle standard-cell power 3.638 mW, 0.160 mW above
-release 1.4's 3.478 mW on the same build (0.08 mW estimated, the two leaf
-copies and the longer leaf wires making up most of the rest).
+The other eleven runs keep release 1.4's stimulus and checks. Beside the ID
+value, the run ahb changes in its expected counts alone, since its write to
+0x24 clears both groups in the ECO design. Every run of the patched bench
+also checks that ``dn_word`` sends only idle words from each release of
+``tx_rst_n`` until the first sync word (*Dunmore-RPT interface*, Resets).
+This check drives nothing, so the runs' port traces stay release 1.4's. The
+run ahb further takes ``tx_rst_n`` in traffic while the downstream model,
+which is not reset, goes on sending acks and naks, HOLDOFF to the cycle and
+TIMEOUT within its bound, each after a long idle in which the replay unit's
+clock gate closes. ``make eco1-netlist-runs`` runs ahb on the ECO's final
+netlist and the resynthesized one in the four-state simulator.
+
+Measured in run S30 (release 1.5), against the estimates above: 389 cells
+added (about 400), of which 20 flops, 2 copies of full clock leaves and 2
+buffers taken off full ``scan_en`` nets; idle standard-cell power 3.638 mW,
+0.160 mW above release 1.4's 3.478 mW on the same build (0.08 mW estimated).
+The ECO script counted each new flop twice on the clock leaf that it chose,
+so it judged leaves with seven sinks full and sent flops to leaves farther
+away. Counted once (release 1.5.1), the ECO adds 373 cells in its own count
+and idle power is 3.618 mW, 0.140 mW above release 1.4. The twenty flops
+take 81 uW of it, which is the estimate; the leaf wire to flops that sit
+far from their leaf buffers and the two leaf copies take the rest
+(``runs/eco1.rst``).
 
 Verification
 ------------
@@ -2111,17 +2126,49 @@ its ports.
      - Mixed local and forwarded packets with random ``m_axis_tready``
    * - random
      - Mixed traffic and faults from a seed
-   * - counter_clear
-     - ECO 1 bench only, on the patched RTL. COUNTER_CLEAR writes to each
-       group and to both, on an idle link with every counter non-zero and in
-       traffic with errors, a counter at 0xFFFF cleared while its events go
-       on, writes moved across the ``hclk`` phases under an event on every
-       cycle, back-to-back writes, writes of 0 and of bits ``[31:2]``, the
-       read-back of 0, writes during and just before each link reset and in
-       the first cycle after each reset, and ``hresetn`` at 28 times after a
-       write. Each group must read the events counted since a clearing edge
-       within the specified bounds, with 500 ns allowed between an event and
-       what the bench sees of it at a port.
+   * - ahb, ECO 1 bench
+     - The run ahb above, then the checks of COUNTER_CLEAR (release 1.5's
+       run counter_clear) and three cases of the replay unit after idle.
+       Each case of *Dunmore-RPT interface*, Counter clear, is checked
+       where the interface fixes the outcome at the ports:
+
+       - the ID value, a read of 0 right after a write, writes of 0 and of
+         bits ``[31:2]``, and STATUS and configuration unchanged: idle
+         clears, read-back
+       - each group and both, every counter to 0 together: idle clears with
+         every counter non-zero, clears in traffic with errors
+       - a clearing edge after the data phase and within 1 us: every clear,
+         between the events certain after the latest possible edge and those
+         possible after the earliest, with 500 ns allowed between an event
+         and what the bench sees of it at a port in traffic
+       - counting again from 0xFFFF: a counter at 0xFFFF cleared while its
+         events go on
+       - events at the clearing edge lost: writes swept across the ``hclk``
+         phases under an event on every cycle. An event counted at the
+         clearing edge instead reads like a clearing edge one cycle earlier,
+         which the interface also allows, so no port check can tell the two
+         apart, and none does
+       - a second write while the first clear is on its way: back-to-back
+         writes and second writes 1 to 48 ``hclk`` cycles after the first,
+         the gaps of 4 to 7 six times over. With only error words counting,
+         an event is taken as counted within 8 link cycles of its port (the
+         interface gives no figure, and the design's pipelines take about
+         4), so a clearing edge
+         before the second write's data phase shows. A lost second write
+         fails there
+       - each reset: writes during and just before each link reset, and in
+         the first cycle after each reset; ``hresetn`` at 28 times after a
+         write, each group cleared whole or not at all and no clear after it
+       - the read 3 us after the write or the link reset: every check reads
+         then
+
+       The replay unit after idle: ``tx_rst_n`` in traffic with 2% of the
+       downstream words lost, while the downstream model goes on sending
+       acks and naks through the reset; naks 98 to 101 cycles after a
+       packet's header with HOLDOFF at 100, after idles of 1,500 to 7,000
+       cycles, resent from 100 on and not before; a quietly lost packet
+       after idles of 2,000 to 12,000 cycles resent between TIMEOUT and
+       TIMEOUT + WINDOW + 16 cycles after its header.
 
 The sign-off command also runs the bench on the netlists. The pause run there
 shows that the rx gate reopens with real clock gates.

@@ -204,3 +204,83 @@ pending list says:
 Not run: the kit's extra DRC rules in the release runs (as in every release
 of over 10,000 cells), and ECO 1 on the 135 MHz grade and the compact
 derivative, which keep release 1.4's function.
+
+Release 1.5.1: idle power and run F12
+-------------------------------------
+
+Idle power rose 0.160 mW in S30 against 0.08 mW planned. The per-instance
+idle reports of the power check on release 1.4's and S30's final netlists
+(``build/power/reports/idle_instances.txt`` and
+``build/eco1/power/reports/idle_instances.txt``, typical corner, 120 MHz link
+clocks) were compared cell by cell, with each new cell's clock net read from
+the final netlist. The power-classes report splits full-load power only, so
+it was not used for idle. The instance files add up to 3.4829 and
+3.6404 mW, a rise of 157.5 uW; the check reports 3.478 and 3.638 mW because
+it takes the macros out of totals with three significant digits.
+
+.. list-table:: Idle rise of S30's ECO layout over release 1.4, typical corner
+   :header-rows: 1
+   :widths: 52 10 14 24
+
+   * - Part
+     - Cells
+     - Rise (uW)
+     - Note
+   * - New flops (``sg13g2_sdfrbpq_1``): 12 on always-on link leaves,
+       8 on ``hclk`` leaves
+     - 20
+     - 80.7
+     - clock-pin internal power, 5.2 and 2.2 uW each
+   * - Copied leaf buffers (``sg13g2_buf_4``)
+     - 2
+     - 11.7
+     - 8.4 and 3.3 uW
+   * - Other new gates, repair and hold buffers
+     - 367
+     - 0.05
+     - leakage only, no toggles in idle
+   * - Leaf buffers that took new flops
+     - 11
+     - 61.7
+     - switching power: 12 flops 120 to 1,052 um from their leaf buffer,
+       405 fF of new leaf wire
+   * - Other existing cells (clock tree neighbours, the copies' drivers)
+     - 178
+     - 3.4
+     - the four root gates and their enable flops unchanged
+
+The twenty flops take the planned figure. The rest is leaf wire and the two
+copies. Both copies sit on the same input net as the buffer that they copy,
+on an ungated tree, as the original is: ``clkbuf_leaf_22_u_rx_occ_always_on``
+on ``clknet_3_3__f_u_rx_occ_always_on`` (the always-on ``rx_clk`` tree) and
+``clkbuf_leaf_15__00507_`` on ``clknet_5_4__f__00507_`` (the ``hclk`` tree,
+which has no gate). No copy is left ungated where its original was gated.
+
+The far leaves had a cause in the script: it counted a new flop on a leaf
+once through the leaf's pins, which the new cell joins as it is made, and
+once more in its own table of chosen nets. A leaf with seven sinks then
+looked full, and the flop went to the nearest leaf with room, however far.
+The transmit copy's ``clear_now`` went to a leaf 1,071 um away, 17 uW, where
+one 315 um away had room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Run
+     - Change
+     - Result
+   * - F12
+     - A net's loads counted from its pins alone (commit c5fa422)
+     - 373 cells added, 666 nets rerouted by the script's count; still the
+       same two leaves copied. The script's own slack after the ECO: setup
+       0.608 ns at the slow corner, hold 0.059 ns fast and 0.116 ns slow.
+       Sign-off frozen, corners and slack checks passed. Idle 3.618 mW
+       (the power check, ``make power-ratio``), 0.140 mW over release 1.4.
+
+On F12's layout the instance files give 135.6 uW over release 1.4: the
+flops 80.7 uW, the copies 10.9 uW, existing cells 44.0 uW, of which the
+eight leaf buffers that took flops 39.5 uW. The flops still hang on leaves
+up to several hundred um away wherever the nearest leaf at the reference
+flop's depth is full at eight sinks; a closer copy would cost its own
+buffer, so the script was not changed further.

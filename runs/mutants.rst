@@ -223,3 +223,79 @@ until the sync word. Why the trace build showed a data word there was not
 found. The check came after the release runs had started, so it is held out
 of release 1.5 and applied again after it. The design and the draw were not
 changed to remove the survivor.
+
+ECO 1, release 1.5.1
+--------------------
+
+At a release the sign-off command does not count an extra bench, so S32's
+draw lost the mutant that only the run counter_clear caught and stood at 24
+of 30. The counter clear checks now run at the end of the patched bench's run
+ahb, and the ECO configuration has no extra bench. The draw, which follows
+the patched RTL's text, is the same thirty mutants as in S30.
+
+**The survivor's cause.** The replay root gate's request stuck at 1 was
+built again by hand (the request tied to 1 in a copy of the patched RTL) and
+run beside the patched RTL in Verilator, with zero initial values and with
+all ones as the mutant check gives them. In the run idle the first
+difference is at 191.576 ns, 112 ns after ``tx_rst_n`` rises: the mutant
+sends ``66'h3_a5c3_5a3c_96e1_7e01`` where the patched RTL still sends an idle
+word, and the patched RTL sends the same word one ``tx_clk`` cycle later, at
+199.909 ns. Bits ``[65:64]`` are 3, so it is the first sync word, carrying
+the sync pattern. Release 1.5's record called it a data word before the
+configuration has loaded; that was a misreading, and the sync word leaves
+after the load in both. The released gate's enable register takes the
+request, so the replay unit's first edge comes a cycle after it. After
+``tx_rst_n`` the sync owed asks for the gate once the configuration has
+loaded, and the episode starts at the first edge. The mutant's unit is
+clocked already, so its episode starts a cycle earlier. Backchannel words
+reach the unit through two always-on stages that hold a word for the two
+cycles that the gate needs, so the decode sees each word at the same edge
+with or without the gate. The timer runs through idle in the mutant and
+stands in the released design, but it is read only as the difference
+between a stamp and an arrival taken while a packet is outstanding, and
+then the gate is open in both.
+
+So the mutant differs only in wake-ups from the always-on side that come a
+cycle earlier. Over all thirteen runs of release 1.5 (ahb and counter_clear
+included), the sequences of non-idle ``dn_word`` words, ``m_axis_tdata``,
+``up_bc`` and ``hrdata`` were equal in eleven. In tx_reset the shift moved
+an upstream packet against a full ring (RX_NO_SPACE 3 against 2, both within
+the run's bounds), and in counter_clear it moved three clears against a
+falling ``hresetn`` (cleared against kept, both allowed). The interface
+bounds these latencies from above only, so a check written from it cannot
+fail on a design that is a cycle faster.
+
+**Three tests** were written for the mutant's effects, from the interface,
+and run on the patched RTL and on the hand-made mutant:
+
+- every run checks that ``dn_word`` sends only idle words from each release
+  of ``tx_rst_n`` until the first sync word (Resets), and the run ahb adds
+  ``tx_rst_n`` in traffic while the downstream model, which is not reset,
+  goes on sending acks and naks through the reset, with 2% of the
+  downstream words lost;
+- HOLDOFF to the cycle after idles of 1,500 to 7,000 cycles, in which the
+  released gate stops the timer: naks 98 to 101 cycles after the header,
+  HOLDOFF 100, resent from 100 on and not before;
+- TIMEOUT after idles of 2,000, 6,000 and 12,000 cycles: a quietly lost
+  packet resent between TIMEOUT and TIMEOUT + WINDOW + 16 cycles after its
+  header.
+
+All three pass on both, as the cause says they must. The pending row keeps
+the miss with this cause. The design and the draw were not changed.
+
+**The clear's two missed faults** were each put into a copy of the patched
+RTL. A register port that drops a write while its group's request or
+synchronized acknowledge is high loses a second write inside one handshake.
+The second-write cases, now judged to 8 link cycles, fail on it:
+RX_FORMAT_ERRORS read 452 with at most 449 allowed, for data phases 6
+``hclk`` cycles apart. Counters that count the event at the clearing edge
+instead of losing it (TX_BC_ERRORS and RX_FORMAT_ERRORS) pass every check,
+since that reads like a clearing edge one cycle earlier, which the interface
+allows; the specification's table of runs says so.
+
+The function checks of the sign-off command on commit 5911022 (run V1,
+``signoff run signoff/dunmore_rpt_eco1.toml --only
+lock,design,bench,coverage,mutants``) passed the bench and coverage and
+caught 25 of 30: the transmit copy's ``clear_gate_req`` mutant is now caught
+by the run ahb, and the survivors are the replay root gate's request and the
+four of release 1.4. The control draw caught 19 of 20.
