@@ -1,9 +1,12 @@
 Release history
 ===============
 
-Dunmore-RPT has had five releases. The RTL was frozen at commit 9a182bb and
+Dunmore-RPT has had seven releases. The RTL was frozen at commit 9a182bb and
 stayed unchanged up to release 1.3, which adds the compact derivative to the
-two speed grades. Release 1.4 changes the RTL for power. Each release below
+two speed grades. Release 1.4 changes the RTL for power. Releases 1.5 and
+1.5.1 add ECO 1, a counter clear made by a script on the 120 MHz grade's
+routed layout, with its RTL and bench changes as patches; the README and
+``runs/eco1.rst`` give its figures. Each release below
 gives its figures with the runs that made them, newest first.
 
 .. list-table::
@@ -15,6 +18,17 @@ gives its figures with the runs that made them, newest first.
      - Configurations
      - Sign-off runs
      - Change
+   * - 1.5.1
+     - 18fce98
+     - 120 MHz, ECO 1
+     - S33, S34, release runs S35 and S36
+     - ECO 1's clear checks in the main bench, new checks, the ECO script's
+       load count; ECO 1 not signed off (mutants 25 of 30)
+   * - 1.5
+     - f8a71f8
+     - 120 MHz, 135 MHz, compact, ECO 1
+     - S27 to S30, release runs S31 and S32
+     - ECO 1 (counter clear); ECO 1 not signed off (mutants 25 of 30)
    * - 1.4
      - e0a3f69
      - 120 MHz, 135 MHz, compact

@@ -284,3 +284,83 @@ eight leaf buffers that took flops 39.5 uW. The flops still hang on leaves
 up to several hundred um away wherever the nearest leaf at the reference
 flop's depth is full at eight sinks; a closer copy would cost its own
 buffer, so the script was not changed further.
+
+Release runs S33 to S36
+-----------------------
+
+S33 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit
+18fce98 beside the locked limits; it went on as S34 to ECO 1, as S29 and S30
+did. The whole command took 92 minutes at 8 threads. S33 ended in SIGNOFF
+PASS with 29 checks passed and figures equal to S29's. Closing lines of S34:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 144 s
+   OPEN  mutants      1 of 2 items passed, 1180 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 3 set aside)
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF OPEN dunmore_rpt_eco1 (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+ECO 1 moved from S30 to S34 with the script's load count (F12). Every figure
+is sign-off's or the own scripts' on each run's layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - S30 (release 1.5)
+     - S34 (release 1.5.1)
+   * - Cells added, resized; nets rerouted (frozen check)
+     - 389, 0; 816
+     - 373, 0; 794
+   * - New cells: flops, gates and copied leaves, repair, hold
+     - 20, 289, 65, 15
+     - 20, 287, 55, 11
+   * - Standard cells as placed
+     - 35,856
+     - 35,840
+   * - Setup, ``func`` and ``capture``, slow / fast
+     - +0.655 / +3.052 ns
+     - +0.655 / +3.052 ns
+   * - Setup, ``shift``, slow / fast
+     - +3.730 / +6.601 ns
+     - +3.779 / +6.614 ns
+   * - Hold, slow / fast ``func``, ``capture``, ``shift``
+     - +0.203 / +0.101, +0.094, +0.069 ns
+     - +0.204 / +0.101, +0.094, +0.068 ns
+   * - Insertion, slow: ``rx_clk``, ``tx_clk``, ``hclk``, shift
+     - 1.800, 2.282, 1.141, 2.612 ns
+     - 1.798, 2.282, 1.143, 2.612 ns
+   * - Skew, slow: rx, tx, hclk, shift
+     - 0.129, 0.184, 0.050, 0.196 ns
+     - 0.127, 0.184, 0.053, 0.196 ns
+   * - Flops behind clock gates
+     - 93.8% (see below)
+     - 93.8%
+   * - Standard-cell power, full load / idle
+     - 36.200 / 3.638 mW
+     - 36.200 / 3.618 mW (10.0%)
+   * - Sign-off's workload power, macros included
+     - 53.01 mW
+     - 52.99 mW
+
+The new flops sit on nearer leaves, so fewer nets were rerouted and fewer
+repair and hold buffers were needed; shift setup gained 0.049 ns on the new
+flops' scan paths. The worst hold is still ``scan_en`` to the scan enable of
+a new register-port flop in ``shift`` at the fast corner, +0.068 ns. Hold
+in ``shift`` is the one figure that fell, by 1 ps. The gating check gives
+6,298 of 6,717 flops gated, 93.8%, on both layouts, with the same list of
+ungated flops; the record of S30 above says 94.0%, which is release 1.4's
+figure and was copied in error.
+
+The own scripts of S34 on the ECO layout all passed: port traces against
+release 1.4 (eleven runs at both periods with the patched bench, the ID
+value accepted, TRACE PASS), the run ahb on the ECO's final and the
+resynthesized netlist, the clock controller (14 captures, shortest wait
+25.009 ns), the four-state reset check on the patched RTL and the netlist,
+the scan shift through all eight chains (721, 721, 719, 1,021, 1,022,
+1,019, 1,019 and 465 flops), the gating check (93.8%), the clock check in
+all nine corner and mode runs, the cell breakdown, idle power 3.618 of
+36.200 mW (10.0%), power classes and the fault cases. The routed layout of
+S34 is ``runs/routed_s34.png``.

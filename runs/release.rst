@@ -1,3 +1,31 @@
+Release 1.5.1: sign-off runs S33 to S36
+=======================================
+
+Release 1.5.1 finishes what ECO 1 could finish (``runs/eco1.rst``). S33 and
+S34 are one ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit
+18fce98 beside the locked limits, 92 minutes at 8 threads: S33 the 120 MHz
+grade, SIGNOFF PASS with 29 checks passed and its record equal to release
+1.4's, and S34 ECO 1, SIGNOFF OPEN with 29 passed and the mutant draw open.
+S35 and S36 are the release runs (``signoff run ... --release``) on those
+builds. Every own script passed on both layouts. The 135 MHz grade and the
+compact derivative read none of the files that changed from f8a71f8 (``eco/``,
+``flow/eco1.tcl``, the ECO's generated configuration, documents and records;
+``scripts/grade_config.py`` writes their configurations unchanged, which CI
+checks), so S27 and S28 stand for them.
+
+.. code-block:: text
+
+   S33  SIGNOFF PASS dunmore_rpt: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   S34  SIGNOFF OPEN dunmore_rpt_eco1 (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+   S35  SIGNOFF PASS dunmore_rpt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   S36  SIGNOFF FAIL dunmore_rpt_eco1 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+S36's draw is S34's: 25 of 30 caught, the mutant of the transmit copy's
+``clear_gate_req`` now by the main bench's run ahb, so the release counts it.
+A release takes the draw as it stands, whatever the pending list says, so S36
+fails on it alone; its record check passed at 18 of 18. The release runs note
+that the kit's extra DRC rules were not run (a release of over 10,000 cells).
+
 Release 1.5: sign-off runs S27 to S32
 =====================================
 

@@ -476,6 +476,36 @@ specification's uncertainty, scan flops and clock gates in, ideal clocks.
      - 0
      - 715,623
      - 35,856
+   * - F12
+     - c5fa422, ECO 1
+     - ECO 1, frozen and slack checks and idle power
+     - +0.655
+     - 0.00
+     - +0.068
+     - 0
+     -
+     -
+     - 35,840
+   * - S33
+     - 18fce98, 120 MHz
+     - release 1.4 layout rebuilt, ``make signoff``
+     - +0.655
+     - 0.00
+     - +0.094
+     - 0
+     - 0
+     - 710,748
+     - 35,467
+   * - S34
+     - 18fce98, ECO 1
+     - ECO 1 on S33's layout, ``make signoff ECO=eco1``
+     - +0.655
+     - 0.00
+     - +0.068
+     - 0
+     - 0
+     - 715,344
+     - 35,840
 
 Rows R1 to R6 are sign-off figures (S and T runs) on the routed layout, with propagated
 clocks and extracted parasitics, over every mode and both corners.
@@ -492,7 +522,7 @@ compact derivative's layouts, timed by sign-off's slack check
 (``--only slack,clocks,electrical,ir``); CD1 failed the electrical check on one
 SRAM output. W1 to W10 are the layouts with entry clock gates, W1 and W4 timed by
 the timing ECO's report, W7, W9 and W10 by sign-off's slack check; the other W
-runs stopped at the clock check and have no row. F6, F10 and F11 are layouts
+runs stopped at the clock check and have no row. F6, F10, F11 and F12 are layouts
 of ECO 1 (F1 to F5, F7 to F9 stopped or failed a check, ``eco1.rst``), timed
 by sign-off's slack check. W10's slack figures were not
 written down when it ran; its release run S23 gave setup +0.519 ns and hold
@@ -505,5 +535,5 @@ Records: ``trial_synthesis.rst`` (S96, S64), ``placement.rst`` (P1, P2),
 R8, T5 to T7), ``release.rst`` (S9, S10), ``closure_g3.rst`` (G1 to G3, T8,
 T9), ``release.rst`` (S11 to S14), ``closure_cd2.rst`` (CD1, CD2, T10),
 ``release.rst`` (S15 to S20), ``closure_power.rst`` (W1 to W10),
-``eco1.rst`` (F1 to F11, S29, S30), ``release.rst`` (S21 to S32),
+``eco1.rst`` (F1 to F12, S29, S30, S33, S34), ``release.rst`` (S21 to S36),
 ``mutants.rst``.
