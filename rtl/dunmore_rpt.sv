@@ -52,7 +52,9 @@ module dunmore_rpt #(
   logic local_gclk;
   logic rx_rst_sync_n;
   logic tx_rst_sync_n;
-  logic tx_host_rst_n;
+  logic link_hresetn;
+  logic all_rst_n;
+  logic epoch_rst_n;
 
   // GATE REQUESTS
   logic rx_clk_req;
@@ -198,6 +200,19 @@ module dunmore_rpt #(
     .rst_n     (tx_rst_n),
     .test_mode (test_mode),
     .rst_sync_n(tx_rst_sync_n)
+  );
+
+  // SYNC EPOCH RESET
+  // The epoch clears only while all three resets are asserted, as at power-up. A reset of one or
+  // two domains keeps it, so that no episode reuses an epoch whose confirmations may still be on
+  // the backchannel. tx_rst_n is among them, so the replay unit is in reset whenever it clears.
+  assign all_rst_n = link_hresetn || rx_rst_n || tx_rst_n;
+
+  rpt_reset_sync u_epoch_rst_sync (
+    .clk       (tx_aon_clk),
+    .rst_n     (all_rst_n),
+    .test_mode (test_mode),
+    .rst_sync_n(epoch_rst_n)
   );
 
   // ROOT GATES
@@ -367,7 +382,7 @@ module dunmore_rpt #(
     .clk                (tx_aon_clk),
     .replay_gclk        (replay_gclk),
     .rst_n              (tx_rst_sync_n),
-    .epoch_rst_n        (tx_host_rst_n),
+    .epoch_rst_n        (epoch_rst_n),
     .scan_en            (scan_en),
     .cfg_valid          (tx_cfg_valid),
     .cfg_window         (tx_cfg_window),
@@ -408,6 +423,7 @@ module dunmore_rpt #(
     .hclk       (hclk_root),
     .hresetn    (hresetn),
     .scan_en    (scan_en),
+    .link_hresetn(link_hresetn),
     .hsel       (hsel),
     .haddr      (haddr),
     .htrans     (htrans),
@@ -450,9 +466,9 @@ module dunmore_rpt #(
     .clk        (rx_aon_clk),
     .rst_n      (rx_rst_sync_n),
     .hresetn    (hresetn),
+    .link_hresetn(link_hresetn),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .host_rst_n (),
     .cfg_req    (rx_cfg_req),
     .cfg_hold   (rx_cfg_hold),
     .cfg_ack    (rx_cfg_ack),
@@ -482,9 +498,9 @@ module dunmore_rpt #(
     .clk        (tx_aon_clk),
     .rst_n      (tx_rst_sync_n),
     .hresetn    (hresetn),
+    .link_hresetn(link_hresetn),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .host_rst_n (tx_host_rst_n),
     .cfg_req    (tx_cfg_req),
     .cfg_hold   (tx_cfg_hold),
     .cfg_ack    (tx_cfg_ack),

@@ -6,9 +6,9 @@ module rpt_link_cfg #(
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      hresetn,
+  input  logic                      link_hresetn,
   input  logic                      test_mode,
   input  logic                      scan_en,
-  output logic                      host_rst_n,
 
   // CONFIGURATION COPY
   input  logic                      cfg_req,
@@ -25,6 +25,7 @@ module rpt_link_cfg #(
   output logic [SNAPSHOT_WIDTH-1:0] snapshot
 );
 
+  logic host_rst_n;
   logic handshake_rst_n;
   logic cfg_req_sync;
   logic cfg_load;
@@ -36,11 +37,14 @@ module rpt_link_cfg #(
 
   // HANDSHAKE RESET
   // hresetn clears both handshakes here too, so that an acknowledge of a copy that hresetn cut
-  // short is never taken for the answer to the next request.
-  rpt_reset_sync u_hresetn_sync (
+  // short is never taken for the answer to the next request. It is synchronized on both edges, so
+  // that the clear never meets a clock edge of this domain.
+  rpt_far_reset_sync u_hresetn_sync (
     .clk       (clk),
-    .rst_n     (hresetn),
+    .rst_n     (rst_n),
+    .far_rst_n (link_hresetn),
     .test_mode (test_mode),
+    .test_rst_n(hresetn),
     .rst_sync_n(host_rst_n)
   );
 

@@ -5,6 +5,7 @@ module rpt_regs #(
   input  logic         hclk,
   input  logic         hresetn,
   input  logic         scan_en,
+  output logic         link_hresetn,   // hresetn for the link domains' synchronizers
 
   // AHB-LITE
   input  logic         hsel,
@@ -105,6 +106,17 @@ module rpt_regs #(
 
   assign hreadyout = 1'b1;
   assign hresp = 1'b0;
+
+  // HRESETN FOR THE LINK DOMAINS
+  // The link domains sample this flop instead of the port, so that every path from hresetn ends
+  // in the hclk domain within the AHB-Lite input budget.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      link_hresetn <= 1'b0;
+    end else begin
+      link_hresetn <= 1'b1;
+    end
+  end
 
   // ADDRESS PHASE
   assign access = hsel && htrans[1] && hready;

@@ -55,26 +55,32 @@ module rpt_reorder (
   endfunction
 
   // The ready flags and the far copies of both slot pointers are cleared by
-  // either link reset, so a pointer cleared by one reset is never sampled
-  // mid-jump by the other side. Both flags are only ever cleared this way.
-  // The far reset is released through a synchronizer on the local clock,
-  // because the local ready flag may be loading when it lets go.
+  // either link reset, so a pointer cleared by one reset is never taken by the
+  // other side. The far reset is synchronized on both edges, so that no flop of
+  // a running domain sees it other than on its own clock. A far pointer that
+  // jumps at its reset can be sampled mid-jump before the reset arrives, so
+  // each pointer copy has a third stage, which the reset clears before the
+  // local side can take the jump.
   logic tx_rst_rx_n;
   logic rx_rst_tx_n;
   logic rx_link_rst_n;
   logic tx_link_rst_n;
 
-  rpt_reset_sync u_tx_rst_rx_sync (
+  rpt_far_reset_sync u_tx_rst_rx_sync (
     .clk       (rx_clk),
-    .rst_n     (tx_rst_n),
+    .rst_n     (rx_rst_n),
+    .far_rst_n (tx_rst_n),
     .test_mode (test_mode),
+    .test_rst_n(tx_rst_n),
     .rst_sync_n(tx_rst_rx_n)
   );
 
-  rpt_reset_sync u_rx_rst_tx_sync (
+  rpt_far_reset_sync u_rx_rst_tx_sync (
     .clk       (tx_clk),
-    .rst_n     (rx_rst_n),
+    .rst_n     (tx_rst_n),
+    .far_rst_n (rx_rst_n),
     .test_mode (test_mode),
+    .test_rst_n(rx_rst_n),
     .rst_sync_n(rx_rst_tx_n)
   );
 
@@ -83,8 +89,10 @@ module rpt_reorder (
 
   // CROSSINGS
   logic [8:0] commit_gray;
+  logic [8:0] commit_gray_sync;
   logic [8:0] commit_gray_tx;
   logic [8:0] release_gray;
+  logic [8:0] release_gray_sync;
   logic [8:0] release_gray_rx;
   logic rx_ready;
   logic rx_ready_tx;
@@ -97,8 +105,16 @@ module rpt_reorder (
     .clk(rx_clk),
     .rst_n(rx_link_rst_n),
     .d(release_gray),
-    .q(release_gray_rx)
+    .q(release_gray_sync)
   );
+
+  always_ff @(posedge rx_clk or negedge rx_link_rst_n) begin
+    if (!rx_link_rst_n) begin
+      release_gray_rx <= '0;
+    end else begin
+      release_gray_rx <= release_gray_sync;
+    end
+  end
 
   rpt_sync #(
     .WIDTH(1)
@@ -115,8 +131,16 @@ module rpt_reorder (
     .clk(tx_clk),
     .rst_n(tx_link_rst_n),
     .d(commit_gray),
-    .q(commit_gray_tx)
+    .q(commit_gray_sync)
   );
+
+  always_ff @(posedge tx_clk or negedge tx_link_rst_n) begin
+    if (!tx_link_rst_n) begin
+      commit_gray_tx <= '0;
+    end else begin
+      commit_gray_tx <= commit_gray_sync;
+    end
+  end
 
   rpt_sync #(
     .WIDTH(1)

@@ -414,9 +414,9 @@ module rpt_replay
   end
 
   // EPOCH
-  // Cleared by hresetn only, so that a confirmation of the episode before a
-  // transmit reset cannot end the next one. A simulator that starts the
-  // hresetn synchronizer at 0 shows no falling edge at power-up, and the reset
+  // Cleared only while all three resets are asserted, so that a confirmation
+  // of an earlier episode never ends a later one. A simulator that starts the
+  // reset synchronizer at 0 shows no falling edge at power-up, and the reset
   // is then taken on the edges that the replay gate passes while tx_rst_n is low.
   always_ff @(posedge replay_gclk or negedge epoch_rst_n) begin
     if (!epoch_rst_n) begin

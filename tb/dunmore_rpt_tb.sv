@@ -154,7 +154,7 @@ module dunmore_rpt_tb;
   rpt_tb_dn_monitor monitor (
     .clk(tx_clk),
     .rst_n(tx_rst_n),
-    .hrst_n(hresetn),
+    .all_rst_n(hresetn || rx_rst_n || tx_rst_n),
     .armed(armed),
     .word(dn_word),
     .bc(dn_bc)
@@ -1387,7 +1387,7 @@ module dunmore_rpt_tb;
     offer_packets(20, 1, 16, 50);
     drain(20000);
 
-    // epoch cleared by hresetn
+    // sync request after hresetn, which keeps the epoch
     episodes_before = monitor.episodes;
     downstream.restart = 1;
     tx_cycles(40);

@@ -3,7 +3,7 @@
 module rpt_tb_dn_monitor (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        hrst_n,
+  input  logic        all_rst_n,   // low while all three resets are asserted
   input  logic        armed,
   input  logic [65:0] word,
   input  logic [15:0] bc
@@ -42,7 +42,7 @@ module rpt_tb_dn_monitor (
   bit request_pending = 0;
   longint request_cycle = 0;
   logic [6:0] epoch = 7'd0;     // kept across tx_rst_n
-  bit epoch_cleared = 1;        // by hresetn, so that the next episode carries 1
+  bit epoch_cleared = 1;        // by all three resets at once, so that the next episode carries 1
   bit epoch_known = 0;          // a sync word seen since tx_rst_n
   bit sync_owed = 0;            // no packet before the first sync word after tx_rst_n
   longint last_sync_cycle = 0;
@@ -278,10 +278,10 @@ module rpt_tb_dn_monitor (
     if (epoch_known && !request_pending && !episode_allowed) begin
       fail($sformatf("sync episode %0d started without a sync request", value));
     end
-    // The epoch goes on counting through tx_rst_n and clears only with hresetn.
+    // The epoch goes on counting through any one or two resets and clears only with all three.
     if (epoch_cleared) begin
       epoch_next = 7'd1;
-      reason = "after hresetn";
+      reason = "after all three resets";
     end else begin
       epoch_next = epoch + 7'd1;
       reason = $sformatf("after epoch %0d", epoch);
@@ -333,7 +333,7 @@ module rpt_tb_dn_monitor (
   // MAIN LOOP
   always @(negedge clk) begin
     cycle++;
-    if (!hrst_n) begin
+    if (!all_rst_n) begin
       epoch_cleared = 1;
     end
     if (!rst_n) begin
