@@ -71,10 +71,14 @@ set_output_delay {*}$scan_ports -max 10.0 -add_delay $ahb_outputs
 set_output_delay {*}$scan_ports -min 0.0 -add_delay $ahb_outputs
 
 # hresetn is released synchronously to hclk by the fabric and is timed by recovery and removal in
-# the register port. It also reaches the reset synchronizers of both link domains, so its budget
-# leaves room for that crossing within one link period.
-set_input_delay {*}$hclk_ports -max 4.0 [get_ports hresetn]
+# the register port. The link domains take it from a flop of the register port, so no functional
+# path from the port leaves the hclk domain.
+set_input_delay {*}$hclk_ports -max 10.0 [get_ports hresetn]
 set_input_delay {*}$hclk_ports -min 0.0 [get_ports hresetn]
+
+# In test mode the port drives the link domains' handshake resets through the synchronizer bypass,
+# with the tester's bound of one link period. Here that bound follows the functional input delay.
+set_max_delay [expr {10.0 + $link_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks {rx_clk tx_clk}] ;# test-mode bypass only
 
 # SOUTH: TEST PINS
 set_input_delay {*}$scan_ports -max 5.0 [get_ports scan_in*]

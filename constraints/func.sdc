@@ -61,9 +61,9 @@ set_output_delay {*}$hclk_ports -max 10.0 $ahb_outputs
 set_output_delay {*}$hclk_ports -min 0.0 $ahb_outputs
 
 # hresetn is released synchronously to hclk by the fabric and is timed by recovery and removal in
-# the register port. It also reaches the reset synchronizers of both link domains, so its budget
-# leaves room for that crossing within one link period.
-set_input_delay {*}$hclk_ports -max 4.0 [get_ports hresetn]
+# the register port. The link domains take it from a flop of the register port, so no functional
+# path from the port leaves the hclk domain.
+set_input_delay {*}$hclk_ports -max 10.0 [get_ports hresetn]
 set_input_delay {*}$hclk_ports -min 0.0 [get_ports hresetn]
 
 # SOUTH: TEST PINS

@@ -53,11 +53,6 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
-name = ["hresetn"]
-modes = ["func"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
@@ -135,7 +130,7 @@ reason = "scan_en is low in functional operation, so the pulse counters and puls
 scheme = "reset"
 from = ["rx_rst_n", "tx_rst_n"]
 modes = ["func"]
-reason = "link resets from outside pins, each released through its domain's reset synchronizer"
+reason = "link resets from outside pins, each released through a reset synchronizer on the clock of the logic that it clears"
 
 [[crossing]]
 scheme = "other"
@@ -145,19 +140,24 @@ reason = "test mode bypasses the reset synchronizers, and the tester holds every
 
 [[crossing]]
 scheme = "reset"
-from = ["hresetn"]
-to = ["u_rx_cfg.u_hresetn_sync.first_stage", "u_rx_cfg.u_hresetn_sync.second_stage",
-      "u_tx_cfg.u_hresetn_sync.first_stage", "u_tx_cfg.u_hresetn_sync.second_stage"]
+from = ["u_regs.link_hresetn"]
+to = ["u_epoch_rst_sync.first_stage", "u_epoch_rst_sync.second_stage"]
 modes = ["func"]
-reason = "hresetn clears the copy handshakes and the sync epoch in each link domain, released through a reset synchronizer on that domain's clock"
+reason = "the sync epoch clears only while hresetn and both link resets are asserted, so the replay unit is in reset whenever it clears, and the clear is released through a reset synchronizer on tx_clk"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_rx_rst_sync.second_stage", "u_tx_rst_sync.second_stage"]
-to = ["u_reorder.u_rx_rst_tx_sync.first_stage", "u_reorder.u_rx_rst_tx_sync.second_stage",
-      "u_reorder.u_tx_rst_rx_sync.first_stage", "u_reorder.u_tx_rst_rx_sync.second_stage"]
+scheme = "synchroniser"
+from = ["u_regs.link_hresetn"]
+to = ["u_rx_cfg.u_hresetn_sync.first_stage", "u_tx_cfg.u_hresetn_sync.first_stage"]
 modes = ["func"]
-reason = "each link reset also clears the far side's ready flag and pointer copies, and is released there through a reset synchronizer on the far side's clock"
+reason = "the register port's copy of hresetn clears the copy handshakes of each link domain through a synchronizer on that domain's clock, on both edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_rst_sync.second_stage", "u_tx_rst_sync.second_stage"]
+to = ["u_reorder.u_rx_rst_tx_sync.first_stage", "u_reorder.u_tx_rst_rx_sync.first_stage"]
+modes = ["func"]
+reason = "each link reset clears the far side's ready flag and pointer copies through a synchronizer on the far side's clock, on both edges"
 
 # Handshakes and Gray counts
 [[crossing]]

@@ -68,7 +68,7 @@ output_ns = [0.0, 4.2]
 
 # SOUTH: AHB-LITE (hclk)
 [[timing.port]]
-name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hrdata*", "hreadyout", "hresp"]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hresetn", "hrdata*", "hreadyout", "hresp"]
 modes = ["func"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
