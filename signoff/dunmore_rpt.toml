@@ -134,9 +134,9 @@ reason = "link resets from outside pins, each released through a reset synchroni
 
 [[crossing]]
 scheme = "other"
-from = ["rx_rst_n", "tx_rst_n", "hresetn"]
+from = ["rx_rst_n", "tx_rst_n", "hresetn", "u_regs.link_hresetn"]
 modes = ["shift", "capture"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds every reset inactive"
+reason = "test mode bypasses the reset synchronizers, and the tester holds every reset port inactive, so the epoch reset stays off whatever the scan flop link_hresetn holds, and the handshake resets follow the hresetn port"
 
 [[crossing]]
 scheme = "reset"
