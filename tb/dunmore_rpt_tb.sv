@@ -13,6 +13,8 @@ module dunmore_rpt_tb;
   logic tx_rst_n = 1;
   logic hresetn = 1;
   bit clocks_on = 0;
+  realtime rx_rise_ns = -1.0;   // time of the last rising edge
+  realtime tx_rise_ns = -1.0;
 
   // Half periods are rounded to whole picoseconds and complement each other, so that the period is exact.
   real high_ns = 4.166;
@@ -21,7 +23,8 @@ module dunmore_rpt_tb;
   initial begin
     wait (clocks_on);
     forever begin
-      #(low_ns) rx_clk = 1;
+      #(low_ns) rx_rise_ns = $realtime;
+      rx_clk = 1;
       #(high_ns) rx_clk = 0;
     end
   end
@@ -31,7 +34,8 @@ module dunmore_rpt_tb;
     wait (clocks_on);
     #(period_ns * 0.37);
     forever begin
-      #(low_ns) tx_clk = 1;
+      #(low_ns) tx_rise_ns = $realtime;
+      tx_clk = 1;
       #(high_ns) tx_clk = 0;
     end
   end
@@ -348,6 +352,86 @@ module dunmore_rpt_tb;
     end
   end
 
+  // RESET CROSSINGS
+  // A far-side reset or hresetn reaches the flops of a running domain only through a synchronizer, so
+  // each net below may change only in the time step of a rising edge of its own clock. The domain's own
+  // reset port may clear it at any moment, and in test mode the resets come straight from the ports.
+  localparam int CROSSING_NETS = 5;
+  localparam int EPOCH_NET = 4;
+  bit crossing_check = 0;
+  int crossing_changes[CROSSING_NETS];
+  int crossing_exposed[CROSSING_NETS];  // far-side assertions between the clock edges of a running domain
+  bit crossing_needed[CROSSING_NETS];
+  string crossing_name[CROSSING_NETS] = '{"u_reorder.rx_link_rst_n", "u_reorder.tx_link_rst_n",
+                                          "u_rx_cfg.handshake_rst_n", "u_tx_cfg.handshake_rst_n",
+                                          "u_replay.epoch_rst_n"};
+  bit crossing_on_rx[CROSSING_NETS] = '{1, 0, 1, 0, 0};
+
+  initial begin
+    for (int i = 0; i < CROSSING_NETS; i++) begin
+      crossing_changes[i] = 0;
+      crossing_exposed[i] = 0;
+      crossing_needed[i] = 0;
+    end
+  end
+
+  function automatic bit between_edges(int index);
+    if (crossing_on_rx[index]) begin
+      return rx_rst_n === 1'b1 && $realtime != rx_rise_ns;
+    end
+    return tx_rst_n === 1'b1 && $realtime != tx_rise_ns;
+  endfunction
+
+  function automatic void check_crossing(int index, logic value);
+    string domain;
+    realtime since;
+    if (!crossing_check || test_mode !== 1'b0) begin
+      return;
+    end
+    crossing_changes[index]++;
+    domain = crossing_on_rx[index] ? "rx" : "tx";
+    since = $realtime - (crossing_on_rx[index] ? rx_rise_ns : tx_rise_ns);
+    if (index == EPOCH_NET && value === 1'b0 && tx_rst_n !== 1'b0) begin
+      fail($sformatf("%s fell at %.3f ns with tx_rst_n released", crossing_name[index], $realtime));
+    end
+    if (between_edges(index)) begin
+      fail($sformatf("%s changed to %b at %.3f ns, %.3f ns after a rising edge of %s_clk, with %s_rst_n released",
+                     crossing_name[index], value, $realtime, since, domain, domain));
+    end
+  endfunction
+
+  function automatic void count_exposure(int index);
+    if (crossing_check && test_mode === 1'b0 && between_edges(index)) begin
+      crossing_exposed[index]++;
+    end
+  endfunction
+
+  always @(dut.u_reorder.rx_link_rst_n) check_crossing(0, dut.u_reorder.rx_link_rst_n);
+  always @(dut.u_reorder.tx_link_rst_n) check_crossing(1, dut.u_reorder.tx_link_rst_n);
+  always @(dut.u_rx_cfg.handshake_rst_n) check_crossing(2, dut.u_rx_cfg.handshake_rst_n);
+  always @(dut.u_tx_cfg.handshake_rst_n) check_crossing(3, dut.u_tx_cfg.handshake_rst_n);
+  always @(dut.u_replay.epoch_rst_n) check_crossing(EPOCH_NET, dut.u_replay.epoch_rst_n);
+
+  always @(negedge tx_rst_n) count_exposure(0);
+  always @(negedge rx_rst_n) count_exposure(1);
+  always @(negedge hresetn) begin
+    count_exposure(2);
+    count_exposure(3);
+    count_exposure(EPOCH_NET);
+  end
+
+  // A run that needs a net exercised fails when no far-side reset fell between that net's clock edges.
+  function automatic void check_crossings_reached();
+    for (int i = 0; i < CROSSING_NETS; i++) begin
+      $display("reset net %s: %0d changes, %0d far-side assertions between its clock edges", crossing_name[i],
+               crossing_changes[i], crossing_exposed[i]);
+      if (crossing_needed[i] && crossing_exposed[i] == 0) begin
+        fail($sformatf("no far-side reset fell between the clock edges of %s while its domain ran",
+                       crossing_name[i]));
+      end
+    end
+  endfunction
+
   // RUN CONTROL
   string test_name = "workload";
   int seed = 1;
@@ -496,6 +580,7 @@ module dunmore_rpt_tb;
     rx_rst_n = 0;
     tx_rst_n = 0;
     hresetn = 0;
+    crossing_check = 1;
     clocks_on = 1;
     #(period_ns * 6);
     @(negedge hclk);
@@ -638,6 +723,7 @@ module dunmore_rpt_tb;
     check_counters();
     check_status(32'h07);
     rpt_tb_ref::check_drained();
+    check_crossings_reached();
     if (bypass_check) begin
       check_reset_bypass();
     end
@@ -1117,6 +1203,212 @@ module dunmore_rpt_tb;
     config_settle();
   endtask
 
+  // SYNC WITH A FAR DOWNSTREAM HOP
+  // The sync run starts with 400 cycles of delay each way on the downstream links, and HOLDOFF and
+  // TIMEOUT are raised for that round trip as *Dunmore-RPT integration notes*, section Link and
+  // backchannel delays, asks. An episode then repeats its sync word a dozen times before the first
+  // confirmation returns, and the downstream confirms every copy, so confirmations of an ended episode
+  // go on arriving for some 750 cycles.
+  localparam int FAR_HOP_DELAY = 400;
+  localparam int FAR_HOP_TIMEOUT = 6000;
+  localparam int FAR_HOP_HOLDOFF = 900;
+
+  task automatic write_link_registers(int timeout, int holdoff);
+    reg_write(REG_HOP, {24'h0, rpt_tb_ref::link_hop[7:0]});
+    reg_write(REG_WINDOW, window_param);
+    reg_write(REG_TIMEOUT, timeout);
+    reg_write(REG_HOLDOFF, holdoff);
+    reg_write(REG_PAUSE_WORDS, 32'h190);
+    reg_write(REG_PAUSE_PACKETS, window_param - 24);
+    monitor.timeout = timeout;
+    monitor.holdoff = holdoff;
+  endtask
+
+  function automatic bit downstream_links_quiet();
+    for (int i = 0; i < dn_link.line.size(); i++) begin
+      if (dn_link.line[i] != '0) begin
+        return 0;
+      end
+    end
+    for (int i = 0; i < dn_bc_path.line.size(); i++) begin
+      if (dn_bc_path.line[i] != bc_make(1'b0, BC_NONE, 8'h00)) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // A link model drops the words beyond a shortened delay, so the delay changes only while both
+  // downstream links carry nothing but idle words.
+  task automatic set_downstream_delay(int cycles);
+    int waited;
+    waited = 0;
+    while (!downstream_links_quiet() && waited < 3000) begin
+      tx_cycles(1);
+      waited++;
+    end
+    if (!downstream_links_quiet()) begin
+      fail("the downstream links did not fall quiet for a change of delay");
+    end
+    dn_link.delay = cycles;
+    dn_bc_path.delay = cycles;
+  endtask
+
+  // Waits for the next episode, whose first sync word the link corrupts, and offers three packets as it
+  // starts. The episode must go on repeating its sync word until a confirmation of its own reaches
+  // dn_bc, which can be no sooner than the bc link delay after the downstream took a valid sync word.
+  task automatic check_episode_end(string what, int episodes_before, bit after_link_reset);
+    int syncs_before;
+    int format_before;
+    int waited;
+    int copies;
+    int stale;
+    longint start;
+    longint copy_cycle;
+    longint header_before;
+    longint own_from;
+    longint own_cycle;
+    longint end_cycle;
+    logic [6:0] current;
+
+    syncs_before = downstream.syncs;
+    format_before = downstream.format_errors;
+    waited = 0;
+    while (monitor.episodes == episodes_before && waited < 2000) begin
+      tx_cycles(1);
+      waited++;
+    end
+    if (monitor.episodes == episodes_before) begin
+      fail($sformatf("no sync episode %s", what));
+      return;
+    end
+    start = monitor.last_sync_cycle;
+    copy_cycle = start;
+    current = monitor.epoch;
+    header_before = monitor.last_header_cycle;
+    if (after_link_reset) begin
+      rpt_tb_ref::link_reset_settled();
+    end
+    for (int i = 0; i < 3; i++) begin
+      void'(rpt_tb_ref::offer(rpt_tb_ref::link_hop[7:0] + 8'd1, 4));
+    end
+
+    // sync words, confirmations and the first packet
+    copies = 1;
+    stale = 0;
+    own_from = -1;
+    own_cycle = -1;
+    end_cycle = -1;
+    waited = 0;
+    while ((end_cycle < 0 || waited < dn_link.delay + 8) && waited < 4000) begin
+      tx_cycles(1);
+      waited++;
+      if (monitor.episodes == episodes_before + 1 && monitor.last_sync_cycle != copy_cycle) begin
+        copies++;
+        copy_cycle = monitor.last_sync_cycle;
+      end
+      if (own_from < 0 && downstream.syncs != syncs_before) begin
+        own_from = monitor.cycle + dn_bc_path.delay;
+      end
+      if (bc_good(dn_bc) && dn_bc[14:13] == BC_SYNC && dn_bc[12]) begin
+        if (own_from >= 0 && monitor.cycle >= own_from && dn_bc[11:5] == current) begin
+          if (own_cycle < 0) begin
+            own_cycle = monitor.cycle;
+          end
+        end else begin
+          stale++;
+        end
+      end
+      if (end_cycle < 0 && monitor.last_header_cycle != header_before) begin
+        end_cycle = monitor.last_header_cycle;
+      end
+    end
+
+    if (downstream.format_errors == format_before) begin
+      fail($sformatf("%s: the first sync word of epoch %0d was not corrupted on the link", what, current));
+    end
+    if (end_cycle < 0) begin
+      fail($sformatf("%s: no packet left within 4000 cycles of the sync episode", what));
+      return;
+    end
+    $display("%s: epoch %0d, %0d sync words, %0d stale confirmations at dn_bc, own confirmation %0d and first packet %0d cycles after the first sync word",
+             what, current, copies, stale, own_cycle < 0 ? -1 : own_cycle - start, end_cycle - start);
+    if (stale == 0) begin
+      fail($sformatf("%s: no confirmation of an earlier episode reached dn_bc during the episode", what));
+    end
+    if (own_cycle < 0 || end_cycle < own_cycle) begin
+      fail($sformatf("%s: the episode of epoch %0d ended %0d cycles after its first sync word, before a confirmation of its own epoch reached dn_bc",
+                     what, current, end_cycle - start));
+    end
+    if (copies < 2) begin
+      fail($sformatf("%s: the sync word of epoch %0d was not repeated after its first copy was lost", what, current));
+    end
+  endtask
+
+  // Packets 0 to 2 leave while confirmations of epoch 1 are still on their way, and then hresetn and
+  // tx_rst_n reset the local chip together.
+  task automatic sync_after_chip_reset();
+    int waited;
+    write_link_registers(FAR_HOP_TIMEOUT, FAR_HOP_HOLDOFF);
+    for (int i = 0; i < 3; i++) begin
+      void'(rpt_tb_ref::offer(rpt_tb_ref::link_hop[7:0] + 8'd1, 4));
+    end
+    waited = 0;
+    while (monitor.new_packets < 3 && waited < 1000) begin
+      tx_cycles(1);
+      waited++;
+    end
+    tx_cycles(8);
+    if (monitor.epoch != 1 || monitor.new_packets < 3) begin
+      fail($sformatf("packets 0 to 2 did not follow the first episode (epoch %0d, %0d packets)", monitor.epoch,
+                     monitor.new_packets));
+    end
+
+    // chip reset
+    @(negedge hclk);
+    hresetn = 0;
+    tx_rst_n = 0;
+    rpt_tb_ref::link_reset_started();
+    #200.0;
+    hresetn = 1;
+    write_link_registers(FAR_HOP_TIMEOUT, FAR_HOP_HOLDOFF);
+    dn_link.corrupt_sync = 1;
+    @(negedge tx_clk);
+    tx_rst_n <= 1;
+    check_episode_end("after hresetn and tx_rst_n", 0, 1);
+    drain(8000);
+  endtask
+
+  // hresetn alone between two episodes, the second started by a sync request while confirmations of the
+  // first are still on their way. hresetn comes ahead of the first episode too, so that both would carry
+  // epoch 1 if hresetn cleared the epoch.
+  task automatic sync_after_hresetn();
+    int episodes_before;
+    int waited;
+    pulse_hresetn();
+    write_link_registers(FAR_HOP_TIMEOUT, FAR_HOP_HOLDOFF);
+    episodes_before = monitor.episodes;
+    downstream.restart = 1;
+    waited = 0;
+    while (monitor.episodes == episodes_before && waited < 2000) begin
+      tx_cycles(1);
+      waited++;
+    end
+    if (monitor.episodes == episodes_before) begin
+      fail("no sync episode after a sync request from the far hop");
+    end
+    wait_link_up("after a sync request from the far hop");
+    tx_cycles(20);
+
+    pulse_hresetn();
+    dn_link.corrupt_sync = 1;
+    episodes_before = monitor.episodes;
+    downstream.restart = 1;
+    write_link_registers(FAR_HOP_TIMEOUT, FAR_HOP_HOLDOFF);
+    check_episode_end("after hresetn alone", episodes_before, 0);
+    drain(8000);
+  endtask
+
   // SYNC
   task automatic run_sync();
     logic [7:0] lost_seq;
@@ -1127,6 +1419,16 @@ module dunmore_rpt_tb;
     logic [31:0] format_before;
     logic [31:0] rx_syncs_before;
     logic [31:0] flushed_before;
+
+    // far downstream hop, then the run's own delays and registers
+    crossing_needed[2] = 1;
+    crossing_needed[3] = 1;
+    crossing_needed[EPOCH_NET] = 1;
+    sync_after_chip_reset();
+    sync_after_hresetn();
+    write_link_registers(32'h400, 32'h80);
+    config_settle();
+    set_downstream_delay(90);
 
     // upstream sync with committed packets held back and out-of-order packets stored
     downstream.pause = 1;
@@ -1220,6 +1522,7 @@ module dunmore_rpt_tb;
   endtask
 
   task automatic run_rx_reset();
+    crossing_needed[1] = 1;
     sink.ready_ppm = 700000;
     offer_packets(80, 1, 32, 30);
     rx_cycles(600);
@@ -1261,6 +1564,7 @@ module dunmore_rpt_tb;
     int waited;
     int reached;
     logic [6:0] stale;
+    crossing_needed[0] = 1;
 
     // stale confirmation after tx_rst_n
     // This runs first, while the epoch is 1, where it would start again if tx_rst_n cleared it.
@@ -1376,6 +1680,9 @@ module dunmore_rpt_tb;
 
   task automatic run_h_reset();
     int episodes_before;
+    crossing_needed[2] = 1;
+    crossing_needed[3] = 1;
+    crossing_needed[EPOCH_NET] = 1;
     sink.ready_ppm = 800000;
     bypass_check = 1;
 
@@ -1703,8 +2010,8 @@ module dunmore_rpt_tb;
     rpt_tb_ref::ack_path_ns = (up_bc_path.delay + 2) * period_ns;
     watchdog_ns = 400000.0;
     if (test_name == "sync") begin
-      dn_link.delay = 90;
-      dn_bc_path.delay = 90;
+      dn_link.delay = FAR_HOP_DELAY;
+      dn_bc_path.delay = FAR_HOP_DELAY;
     end
     bring_up();
     case (test_name)

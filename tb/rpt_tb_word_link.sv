@@ -18,6 +18,7 @@ module rpt_tb_word_link (
   int corrupt_seq[256];         // packets to send with a payload bit flipped
   int kind_to_sync_seq[256];    // packets whose last payload word turns into a sync-kind word
   int drop_sync = 0;            // sync words to lose
+  int corrupt_sync = 0;         // sync words to send with a pattern bit flipped
   int hold_seq[256];            // packets held back and sent after the next packet
   int hold_gap = 0;             // idle words between that packet and the held one
   logic [65:0] inject[$];       // words sent in place of the next idle words
@@ -77,6 +78,11 @@ module rpt_tb_word_link (
       drop_sync--;
       injected++;
       return '0;
+    end
+    if (value[65:64] == KIND_SYNC && corrupt_sync > 0) begin
+      corrupt_sync--;
+      injected++;
+      return value ^ (66'h1 << 40);
     end
     if (dropping) begin
       return '0;
