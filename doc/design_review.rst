@@ -296,8 +296,8 @@ that covers the case. Results are kept in ``runs/``.
        ``WINDOW``.
      - minor
      - No design change. The integration notes give the external share of
-       ``L`` in ns for each grade (69 cycles are 575 ns at 120 MHz and
-       511 ns at 135 MHz), and the same for the hold-off and timeout
+       ``L`` in ns for each grade (47 cycles are 392 ns at 120 MHz and
+       348 ns at 135 MHz), and the same for the hold-off and timeout
        settings, which count cycles too.
      - Integration notes, section Speed grades; run pause at 7.407 ns
    * - D1

@@ -179,7 +179,10 @@ All three resets are active low, asserted asynchronously, and can each be
 asserted alone at any time in traffic. ``rx_rst_n`` and ``tx_rst_n`` can be
 released at any time, because they are synchronized inside. ``hresetn`` must
 be released synchronously to ``hclk``, as AMBA requires of the fabric, because
-the register port uses it directly.
+the register port uses it directly. All three asserted together also clear
+the sync epoch, which any one or two of them keep. Do that only at power-up,
+or when the downstream hop can have no sync confirmation of this block on its
+way.
 
 The upstream PHY should hold ``rx_rst_n`` asserted while it has no lock, and
 the clock source should hold ``tx_rst_n`` asserted until the PLL is locked, to
@@ -441,11 +444,11 @@ link clock cycles. They set three limits:
 
 - Pause loop. With the reset values of PAUSE_WORDS and PAUSE_PACKETS the
   loop from ``up_word`` through the block, the backchannel and the upstream
-  sender back to ``up_word`` must stay within 69 ``rx_clk`` cycles. The
-  block's part is planned at 5 cycles, on the assumption that an upstream
-  Dunmore-RPT reacts to pause within 9 cycles, as fast as its resend bound.
-  The two one-way delays of the upstream hop must then add up to at most
-  55 cycles (about 460 ns). For a longer loop,
+  sender back to ``up_word`` must stay within 47 ``rx_clk`` cycles. The
+  block's part is 6 cycles, from a packet's trailer at ``up_word`` to pause
+  at ``up_bc``. An upstream Dunmore-RPT reacts to pause within 9 cycles. The
+  two one-way delays of the upstream hop must then add up to at most
+  32 cycles (about 267 ns). For a longer loop,
   lower both levels by the rule in the specification, section Pause levels.
 - Nak hold-off. HOLDOFF must cover the downstream round trip plus one maximum
   packet of 34 cycles, because naks from the packets behind a loss keep
@@ -470,13 +473,13 @@ of them in the 135 MHz grade. In time they are:
      - 120 MHz (8.333 ns)
      - 135 MHz (7.407 ns)
    * - Pause loop, whole
-     - 69
-     - 575 ns
-     - 511 ns
+     - 47
+     - 392 ns
+     - 348 ns
    * - Pause loop, both one-way delays of the upstream hop
-     - 55
-     - 458 ns
-     - 407 ns
+     - 32
+     - 267 ns
+     - 237 ns
    * - Nak hold-off at its reset value, both one-way delays of the
        downstream hop
      - 88

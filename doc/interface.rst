@@ -184,8 +184,10 @@ CRC that ``zlib``'s ``crc32`` gives over the same byte string.
 
 A received packet is malformed, dropped and counted as a CRC error when its
 length field is 0 or above 32, its CRC does not match, or the upper half of
-its trailer is not zero. It is truncated, dropped and counted as a format
-error when any word other than body arrives before its trailer. A body word
+its trailer is not zero. A header whose length field is 0 or above 32 starts
+a malformed packet. It takes every body word up to the next word of another
+kind and counts one CRC error. A packet is truncated, dropped and counted as a
+format error when any word other than body arrives before its trailer. A body word
 outside a packet is ignored and counted as a format error. A sync-kind word
 whose bits ``[63:15]`` and ``[7]`` differ from the pattern, or whose
 ``[14:8]`` is not the inverse of its ``[6:0]``, is a corrupted word. It is counted as a format error and does nothing else, except that it
@@ -240,10 +242,13 @@ Sender (``dn_word``, ``dn_bc``)
   ``n``, then asks for a resend of ``n``. An ack or nak outside these ranges is
   ignored and counted.
 - A nak'd packet is resent unless its last transmission started fewer than
-  HOLDOFF cycles before the nak arrived. A packet whose last transmission
+  HOLDOFF cycles before the nak arrived (counted from the cycle in which the
+  packet's header is at ``dn_word`` to the cycle in which the nak is at
+  ``dn_bc``). A packet whose last transmission
   started TIMEOUT cycles ago or more is resent. Timeouts are scanned one
-  table entry per cycle, so a timed-out resend starts at most TIMEOUT +
-  ``WINDOW`` + 16 cycles after the last transmission.
+  table entry per cycle. Without contention, a timed-out resend starts at
+  most TIMEOUT + ``WINDOW`` + 16 cycles after the last transmission. Resends
+  that are due together go one after another.
 - Resends go ahead of new packets, and nak'd resends ahead of timed-out ones.
   Resends and sync words are never held back by pause. A resent packet is sent
   exactly as first sent.
@@ -262,14 +267,18 @@ Sync
 - A sync episode starts when ``tx_rst_n`` is released and when a valid sync
   request arrives while no episode is running. The sender drops every
   unacknowledged packet (counted), increments its 7-bit epoch and sends a
-  sync word carrying it. The epoch is cleared by ``hresetn`` only, never by
-  ``tx_rst_n``, so that a confirmation still on the backchannel from the
-  episode before a transmit reset cannot end the next episode. It repeats the sync word every 64 cycles, and sends
+  sync word carrying it. The epoch clears only while ``hresetn``, ``rx_rst_n`` and
+  ``tx_rst_n`` are all asserted, as at power-up. Any one or two of them keep
+  it, so that a confirmation still on the backchannel from an earlier episode
+  cannot end the next one. It repeats the sync word every 64 cycles, and sends
   idle words in between. During the episode it sends no packet and ignores
   acks, naks and sync requests. The episode ends when a sync confirmation
   carrying the current epoch arrives. ``base`` and ``next`` then restart at 0.
   A confirmation outside an episode, or with another epoch, is ignored and
-  not counted. Until its configuration has loaded, the sender sends only
+  not counted. Acks and naks that arrive before the configuration has
+  loaded, or during an episode, are not counted in TX_BC_RANGE. A packet that
+  has started on ``dn_word`` when an episode starts is finished before the
+  first sync word. Until its configuration has loaded, the sender sends only
   idle words, and backchannel words change nothing but the error counters and
   the pause status.
 - After ``rx_rst_n`` is released and its configuration has loaded, the
@@ -325,8 +334,10 @@ A committed packet whose destination hop equals HOP leaves on the AXI4-Stream
 port. Any other is forwarded. A local packet is sent as its header beat
 followed by its payload beats, with ``m_axis_tlast`` on the last payload beat.
 ``m_axis_tvalid`` is never withdrawn before ``m_axis_tready``, and the data is
-held while it waits. When the local buffer (256 words) has no room for a
-packet, the release of every later packet waits.
+held while it waits. The local buffer holds 256 words, and up to 6 more words wait in its output
+stages. When the local buffer has no room for a packet, the release of every
+later packet waits. A packet's destination is compared with HOP as the packet
+leaves the reorder buffer.
 
 The forwarded packet keeps the header's reserved bits, type, length and
 destination, takes the sender's ``next`` as its sequence number, and gets a
@@ -482,6 +493,9 @@ BUSY transfers, and transfers with ``hsel`` or ``hready`` low, do nothing.
      - 0
      - Sync episodes started
 
+A write ignores the bits above a register's field. WINDOW and TIMEOUT clamp
+the field's value.
+
 Counters are 16 bits wide and stop at 0xFFFF. Each is kept in its link
 domain, cleared by that domain's reset (and in the ECO 1 design by
 COUNTER_CLEAR), and copied to the register port
@@ -539,8 +553,9 @@ then its receive side drops packets without counting them and sends words of
 kind none with pause set, and its transmit side sends idle words and holds
 ``m_axis_tvalid`` low. When a link reset ends, the link domain asks for a new
 copy of the current register values. Each copy loads the values held when
-it started. A copy that a link domain has not loaded when ``hresetn`` falls is
-abandoned, and that domain keeps the values of its last loaded copy.
+it started. A copy that a link domain has not loaded by the third edge of its
+clock after ``hresetn`` falls is abandoned, and that domain keeps the values
+of its last loaded copy.
 
 Resets
 ------
@@ -558,8 +573,10 @@ No port accepts a transfer while the logic behind it is in reset.
        stored packet, and after its configuration has loaded sends sync
        requests. The transmit side finishes the packet that it is releasing,
        then empties its side of the reorder buffer. ``up_word`` takes no
-       packet until both sides are clear. Packets already committed are lost
-       and counted as flushed.
+       packet until both sides are clear. Such a packet is dropped and
+       counted as no space, with no ack. A duplicate is still acknowledged.
+       Packets already committed are lost, uncounted, since the reset clears
+       RX_FLUSHED.
    * - ``tx_rst_n``
      - The transmitter, replay unit, extractor and local buffer clear.
        ``m_axis_tvalid`` falls, ``dn_word`` sends idle words, then after the
@@ -567,8 +584,8 @@ No port accepts a transfer while the logic behind it is in reset.
        empties the reorder buffer, and packets committed but not yet sent are
        lost and counted as flushed.
    * - ``hresetn``
-     - Registers return to their reset values, and the sender's sync epoch
-       clears. The link domains keep their configuration until the next
+     - Registers return to their reset values. The sync epoch and a running
+       episode are not affected. The link domains keep their configuration until the next
        register write. Counters and STATUS read
        as their last copy once the next copy has arrived. The first transfer
        after ``hresetn`` rises completes normally.

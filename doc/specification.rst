@@ -81,14 +81,15 @@ Units and data flow
      - rx, tx
      -
      - Root clock gates
-   * - ``u_rx_rst_sync``, ``u_tx_rst_sync``
+   * - ``u_rx_rst_sync``, ``u_tx_rst_sync``, ``u_epoch_rst_sync``
      - ``rpt_reset_sync``
      - rx, tx
      -
-     - Link reset synchronizers
+     - Link reset synchronizers, sync epoch reset
 
 SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers
-(``rpt_sram_*``, ``rpt_clock_gate``, ``rpt_clock_mux``, ``rpt_sync``). The
+(``rpt_sram_*``, ``rpt_clock_gate``, ``rpt_clock_mux``, ``rpt_sync``,
+``rpt_far_reset_sync``). The
 macro instance inside an SRAM wrapper is ``u_mem``.
 
 Memories
@@ -186,15 +187,17 @@ Pause levels
 Pause must leave room for everything that arrives before the upstream sender
 reacts. Let L be the pause loop, counted in ``rx_clk`` cycles from a word at
 ``up_word`` through the block to ``up_bc``, on to the upstream sender and back
-to ``up_word``. The sender may also finish a maximum packet (33 stored
-words), and a minimum packet takes 3 cycles. The levels must then satisfy
+to ``up_word``. A packet is stored whole at its trailer, so the packet that
+takes the ring over PAUSE_WORDS adds up to 33 words before pause can start.
+The sender may also finish a maximum packet (33 stored words), and a minimum
+packet takes 3 cycles. The levels must then satisfy
 
-- PAUSE_WORDS + 33 + L <= 512
+- PAUSE_WORDS + 33 + (L - 1) + 33 <= 512
 - PAUSE_PACKETS + L / 3 (rounded up) + 1 <= ``WINDOW``
 
 The reset values (PAUSE_WORDS = 400, PAUSE_PACKETS = ``WINDOW`` - 24) hold
-for L up to 69 cycles, which the packet level sets. The words level alone
-would allow 79. These levels serve loss-free traffic. After a loss the
+for L up to 47 cycles, which the words level sets. The packet level still
+allows 69. These levels serve loss-free traffic. After a loss the
 storage rule can still drop a packet for lack of space, and the resend
 recovers it. The integration notes give the share of L that the links may
 take.
@@ -545,8 +548,19 @@ Resets. All resets are active low and asserted asynchronously.
   assertion, deassertion on the domain's always-on clock).
 - ``hresetn`` is deasserted synchronously to ``hclk`` by the fabric, as AMBA
   requires, so the register port uses it directly, timed by recovery and
-  removal. Only the link domains synchronize it. A two-stage synchronizer in
-  ``hclk`` would lose the first transfer after reset.
+  removal. A two-stage synchronizer in ``hclk`` would lose the first transfer
+  after reset. The link domains take it from ``link_hresetn``, a register
+  port flop that it clears, so that every path from the port ends in
+  ``hclk``.
+- A flop of a running domain sees a reset of another domain, or
+  ``hresetn``, only through ``rpt_far_reset_sync``, which synchronizes both
+  edges on the local clock. An asynchronous clear between two edges could
+  meet an edge at which the flops it reaches are loading, and leave
+  ``expected`` or a replay descriptor half updated.
+- The sync epoch clears only while all three resets are asserted
+  (``u_epoch_rst_sync`` on ``tx_clk``). Then the replay unit is itself in
+  reset, and no reset or pair of resets can let an epoch repeat while its
+  confirmations may still arrive.
 - All flops have an asynchronous reset, except SRAM capture flops, wide data
   registers that are always written before they are read, and the
   configuration holding register.
@@ -556,7 +570,10 @@ Reorder buffer
 
 A slot pointer is cleared only through a flag handshake between the two
 sides. While one side is in reset, the other holds its synchronized copy of
-that side's pointer in reset. After ``rx_rst_n`` the tx side finishes the
+that side's pointer in reset, from two cycles of its own clock after the
+reset. A pointer that jumps at its reset can be sampled mid-jump in those
+cycles, so each pointer copy has a third stage, which the reset clears
+before the local side loads it. After ``rx_rst_n`` the tx side finishes the
 packet that it is releasing, clears its side and answers through a
 synchronized flag. ``tx_rst_n`` empties the buffer the same way from the
 other side. No Gray count ever jumps while the other side samples it, and
@@ -570,7 +587,8 @@ handshake whose idle value equals its reset value. When a copy starts, the
 RW values are loaded into an ``hclk`` holding register without reset. It
 stays stable until the handshake has returned to idle, so ``hresetn`` during
 a copy cannot change what the link side loads. The link side loads nothing
-while its synchronized ``hresetn`` is asserted.
+while its synchronized ``hresetn`` is asserted, which is from the third edge
+of its clock after ``hresetn`` falls.
 
 After its reset a link domain raises a need flag, which starts a fresh
 copy of the current register values. Until that copy has loaded, the domain
@@ -617,9 +635,12 @@ no combinational path between clock domains.
    * - Counter and status copy
      - each link to hclk
      - Four-phase handshake, snapshot held stable
-   * - ``hresetn``
+   * - ``link_hresetn``
      - hclk to each link
-     - Reset synchronizer
+     - ``rpt_far_reset_sync``
+   * - ``rx_rst_n``, ``tx_rst_n``, ``link_hresetn``
+     - to the epoch reset, ``tx_clk``
+     - ``rpt_reset_sync``, asserted only with ``tx_rst_n``
    * - ``rx_rst_n``, ``tx_rst_n``
      - port to its link domain
      - ``rpt_reset_sync``
@@ -633,9 +654,8 @@ once so that one layout is repaired for every mode, make ``hclk`` and
 and no mode runs both.
 
 Each link reset also clears the far side's ready flag and its copies of the
-slot pointers in the reorder buffer. It is released there through a reset
-synchronizer on the far side's clock, since the far ready flag may be
-loading when it lets go.
+slot pointers in the reorder buffer, through ``rpt_far_reset_sync`` on the
+far side's clock, on both edges.
 
 Port timing
 -----------
@@ -861,8 +881,8 @@ The lead changes no RTL, no macro and no latency.
 
 The pause loop ``L`` of section Pause levels is counted in ``rx_clk`` cycles.
 Delay outside the block that is fixed in time costs an eighth more cycles at
-135 MHz: the 69 cycles that the pause levels serve are 575 ns at 120 MHz and
-511 ns at 135 MHz. The integration notes give the external share for each
+135 MHz: the 47 cycles that the pause levels serve are 392 ns at 120 MHz and
+348 ns at 135 MHz. The integration notes give the external share for each
 grade.
 
 Floorplan
@@ -2047,7 +2067,8 @@ model found three faults, each of which is now a testbench case:
   before the reset end the next episode before its sync word has left. The
   sender then numbers from 0 against a receiver that never saw the sync, and
   a stale ack frees a packet that the receiver took as a duplicate. The epoch
-  is now cleared by ``hresetn`` only (run sync).
+  now clears only when all three resets are asserted together (runs sync
+  and h_reset).
 - A bit error in the unchecked epoch field of a repeated sync word makes the
   same stale confirmation possible. The sync word now carries the inverted
   epoch, and a mismatch makes it a corrupted word (run sync).
