@@ -52,8 +52,8 @@ that covers the case. Results are kept in ``runs/``.
      - serious
      - The transmitter sends idle words until the tail is written, then
        reads.
-     - run errors (a nak at every cycle of the last five words),
-       ``model/replay.m``
+     - run errors (a nak at every cycle of the last five words), run latency
+       (naks during new packets), ``model/replay.m``
    * - O3
      - A registered ``m_axis_tready`` makes the master repeat or drop a beat.
        A registered ``hready`` makes every AHB IDLE wait.

@@ -219,6 +219,12 @@ Sender
   sent word or read a resent one. When a resend follows a new packet, the
   transmitter sends idle words until that packet's last word is written, then
   reads. The replay-pipeline model contains exactly this stall and no other.
+- A nak that passes its hold-off while a new packet or another resend is
+  still going out is parked with its descriptor. It starts in the first cycle
+  with no new word left to write, which puts its header at ``dn_word`` 4
+  cycles after the trailer. Each nak acknowledges the packets below its own,
+  so only the latest can be owed and one parked entry is enough. The timeout
+  scan serves timed-out packets.
 - A packet's replay space is freed after its ack and after the last word of
   any resend in progress has been read.
 
@@ -283,7 +289,13 @@ plan had 7 for the resend. The always-on second stage on ``dn_bc`` holds a
 backchannel word while the replay gate opens, and it takes one of the two
 spare cycles. The descriptor read is issued speculatively at the decode
 stage, so the single-port descriptor macro costs no extra cycle when no
-descriptor write competes. The spare cycle of the ack covers the receive gate.
+descriptor write competes. A read lost to a descriptor write is repeated one
+stage later, when the transmitter is still busy with the packet that the
+write started. The spare cycle of the ack covers the receive gate.
+
+Behind a new packet the first read waits for the cycle after the trailer is
+at ``dn_word``, in which the trailer is written, so the resent header follows
+the trailer by 4 cycles.
 
 Clocks, modes and gating
 ------------------------
@@ -2092,7 +2104,14 @@ its ports.
      - Single packets without contention. Prints
        ``FIGURE ack_turnaround_cycles`` and ``FIGURE resend_start_cycles``,
        the worst seen. Then a packet lost at the last slot below a multiple
-       of 256 and stored behind 35 later packets.
+       of 256 and stored behind 35 later packets. Then naks during new
+       packets, with HOLDOFF at 0, TIMEOUT at 0xFFFF and no acks from the
+       downstream: a nak of one of 8 to 40 outstanding one-word packets from
+       20 cycles before a 32-word packet's trailer to 3 cycles after it, two
+       naks during one packet, a nak during the packet's own resend, and naks
+       at each cycle of a stream of one-word packets. A nak 5 or more cycles
+       before the trailer must be resent 4 cycles after it, and a later one
+       8 cycles after the nak.
    * - errors
      - Bad CRC, lost and duplicated packets, corrupted and lost backchannel
        words, timeouts, resends per loss counted, a nak at every cycle of a

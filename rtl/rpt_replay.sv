@@ -133,12 +133,23 @@ module rpt_replay
   // NAK PIPELINE
   logic        nak_slot_valid;
   logic [SW-1:0] nak_slot;
+  logic [7:0]  nak_seq;
   logic [16:0] nak_arrival;
   logic        nak_slot_desc;
   logic        nak_check_valid;
   logic [SW-1:0] nak_check_slot;
+  logic [7:0]  nak_check_seq;
   logic [16:0] nak_elapsed;
   logic        nak_check_desc;
+  logic        nak_check_reread;    // descriptor arrives one cycle after the check
+
+  // PARKED NAK
+  logic        parked_valid;
+  logic [7:0]  parked_seq;
+  logic [SW-1:0] parked_slot;
+  logic        parked_ready;        // descriptor held in parked_desc
+  logic        parked_arrives;      // descriptor at desc_rd_data in this cycle
+  logic [14:0] parked_desc;
 
   // TIMEOUT SCAN
   logic [7:0]  scan_seq;
@@ -204,8 +215,13 @@ module rpt_replay
   logic        engine_idle;
   logic        engine_cancel;
   logic        fast_desc_read;
+  logic        nak_reread;
   logic        fast_go;
   logic        nak_queue;
+  logic        parked_owed;
+  logic        parked_go;
+  logic        parked_load;
+  logic [14:0] start_desc;
   logic        scan_pick_in_range;
   logic        scan_go;
   logic        scan_drop;
@@ -433,27 +449,36 @@ module rpt_replay
   // NAK PIPELINE
   // The descriptor is read as soon as a nak is decoded, before its range and
   // hold-off are known, so that the first resent word leaves 8 cycles after
-  // the nak.
-  assign fast_desc_read = word_nak && !desc_write_valid;
+  // the nak. A read lost to a descriptor write is repeated one stage later,
+  // ahead of the next nak's read, so that every nak has its descriptor by
+  // the cycle after its check. The write cannot recur there, because the
+  // packet it started is still in progress and a nak holds back new ones.
+  assign nak_reread = nak_slot_valid && !nak_slot_desc && !desc_write_valid;
+  assign fast_desc_read = word_nak && !desc_write_valid && !nak_reread;
 
   always_ff @(posedge replay_gclk or negedge rst_n) begin
     if (!rst_n) begin
       nak_slot_valid <= 1'b0;
       nak_slot <= '0;
+      nak_seq <= '0;
       nak_arrival <= '0;
       nak_slot_desc <= 1'b0;
       nak_check_valid <= 1'b0;
       nak_check_slot <= '0;
+      nak_check_seq <= '0;
       nak_elapsed <= '0;
       nak_check_desc <= 1'b0;
+      nak_check_reread <= 1'b0;
     end else begin
       nak_slot_valid <= word_nak && nak_in_range && !sync_start;
       nak_slot <= decode_slot;
+      nak_seq <= decode_seq;
       nak_arrival <= decode_arrival;
       nak_slot_desc <= fast_desc_read;
 
       nak_check_valid <= nak_slot_valid && !sync_running && !sync_start;
       nak_check_slot <= nak_slot;
+      nak_check_seq <= nak_seq;
       // Take the new stamp when a resend of this slot starts now, because the
       // table write lands at this edge and the resend answers the nak.
       if (start_read && (start_slot == nak_slot)) begin
@@ -462,6 +487,7 @@ module rpt_replay
         nak_elapsed <= nak_arrival - table_stamp[nak_slot];
       end
       nak_check_desc <= nak_slot_desc;
+      nak_check_reread <= nak_reread;
     end
   end
 
@@ -473,6 +499,56 @@ module rpt_replay
   assign nak_queue = nak_check_valid && time_reached(nak_elapsed, cfg_holdoff) && !fast_go
                      && !sync_running && !sync_start;
 
+  // PARKED NAK
+  // A nak that passes its hold-off while a new packet or a resend is still
+  // going out waits here with its descriptor, and starts in the first cycle
+  // in which no new word is left to write. A nak moves base to its own
+  // sequence and base only moves forward until a sync, so the parked nak is
+  // owed exactly while base equals its sequence. A later nak that parks
+  // therefore names the same packet or has acknowledged the one it replaces,
+  // and a nak that starts from the check stage in the same cycle as the
+  // parked one names the same packet. A nak without a descriptor read stays
+  // with the timeout scan.
+  assign parked_owed = (parked_seq == base);
+  assign parked_go = parked_valid && (parked_ready || parked_arrives) && parked_owed
+                     && engine_idle && tx_quiet && !sync_running && !sync_start;
+  assign parked_load = nak_queue && (nak_check_desc || nak_check_reread)
+                       && !(start_read && (start_slot == nak_check_slot));
+
+  always_ff @(posedge replay_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      parked_valid <= 1'b0;
+      parked_ready <= 1'b0;
+      parked_arrives <= 1'b0;
+    end else if (sync_start || sync_running) begin
+      parked_valid <= 1'b0;
+      parked_ready <= 1'b0;
+      parked_arrives <= 1'b0;
+    end else if (parked_load) begin
+      parked_valid <= 1'b1;
+      parked_ready <= nak_check_desc;
+      parked_arrives <= nak_check_reread;
+    end else begin
+      if (!parked_owed || (start_read && (start_slot == parked_slot))) begin
+        parked_valid <= 1'b0;
+      end
+      if (parked_arrives) begin
+        parked_ready <= 1'b1;
+      end
+      parked_arrives <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge replay_gclk) begin
+    if (parked_load) begin
+      parked_seq <= nak_check_seq;
+      parked_slot <= nak_check_slot;
+    end
+    if (parked_load ? nak_check_desc : parked_arrives) begin
+      parked_desc <= desc_rd_data[14:0];
+    end
+  end
+
   // TIMEOUT SCAN
   assign scan_offset = scan_seq - base;
   assign scan_in_range = (scan_offset < outstanding);
@@ -480,7 +556,7 @@ module rpt_replay
 
   assign scan_pick_in_range = ((scan_pick_seq - base) < outstanding);
   assign scan_go = scan_pick_valid && scan_pick_in_range && (scan_pick_nak || !any_nak_pending)
-                   && engine_idle && tx_quiet && !nak_in_flight && !desc_write_valid
+                   && engine_idle && tx_quiet && !nak_in_flight && !desc_write_valid && !parked_valid
                    && !sync_running && !sync_start;
   // A pick of the slot being resent was looked up before its stamp moved.
   assign scan_drop = scan_pick_valid && !scan_go
@@ -535,9 +611,10 @@ module rpt_replay
   // its header would leave after the sync word. One already reading finishes,
   // as the transmit mux holds the sync word behind it.
   assign engine_cancel = sync_start && ((engine_state == ENGINE_DESC) || (engine_state == ENGINE_START));
-  assign start_read = fast_go || ((engine_state == ENGINE_START) && !engine_cancel);
-  assign start_slot = fast_go ? nak_check_slot : engine_slot;
-  assign start_nak = fast_go || engine_nak;
+  assign start_read = fast_go || parked_go || ((engine_state == ENGINE_START) && !engine_cancel);
+  assign start_slot = fast_go ? nak_check_slot : (parked_go ? parked_slot : engine_slot);
+  assign start_nak = fast_go || parked_go || engine_nak;
+  assign start_desc = (parked_go && parked_ready) ? parked_desc : desc_rd_data[14:0];
 
   always_ff @(posedge replay_gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -556,6 +633,10 @@ module rpt_replay
           if (fast_go) begin
             engine_state <= ENGINE_READ;
             engine_slot <= nak_check_slot;
+            engine_nak <= 1'b1;
+          end else if (parked_go) begin
+            engine_state <= ENGINE_READ;
+            engine_slot <= parked_slot;
             engine_nak <= 1'b1;
           end else if (scan_go) begin
             engine_state <= ENGINE_DESC;
@@ -583,8 +664,8 @@ module rpt_replay
       end
 
       if (start_read) begin
-        read_addr <= desc_rd_data[8:0] + 9'd1;
-        reads_left <= desc_rd_data[14:9] + 6'd1;
+        read_addr <= start_desc[8:0] + 9'd1;
+        reads_left <= start_desc[14:9] + 6'd1;
       end else if (read_issue) begin
         read_addr <= read_addr + 9'd1;
         reads_left <= reads_left - 6'd1;
@@ -598,7 +679,7 @@ module rpt_replay
   end
 
   assign read_issue = start_read || (engine_state == ENGINE_READ);
-  assign read_issue_addr = start_read ? desc_rd_data[8:0] : read_addr;
+  assign read_issue_addr = start_read ? start_desc[8:0] : read_addr;
 
   assign resend_valid = read_stage2;
   assign resend_first = read_stage2_first;
@@ -641,8 +722,19 @@ module rpt_replay
   end
 
   // MACROS
-  assign desc_en = desc_write_valid || fast_desc_read || scan_go;
-  assign desc_addr = desc_write_valid ? desc_write_seq : (fast_desc_read ? decode_seq : scan_pick_seq);
+  assign desc_en = desc_write_valid || nak_reread || fast_desc_read || scan_go;
+
+  always_comb begin
+    if (desc_write_valid) begin
+      desc_addr = desc_write_seq;
+    end else if (nak_reread) begin
+      desc_addr = nak_seq;
+    end else if (fast_desc_read) begin
+      desc_addr = decode_seq;
+    end else begin
+      desc_addr = scan_pick_seq;
+    end
+  end
 
   rpt_sram_1p_256x32 u_desc (
     .clk     (replay_gclk),
@@ -714,7 +806,7 @@ module rpt_replay
                        || !engine_idle || read_stage1 || read_stage2
                        || (outstanding != 8'd0) || (acked != 8'd0) || (drops_left != 8'd0)
                        || sync_running || (sync_owed && cfg_valid) || sync_send
-                       || desc_write_valid || scan_pick_valid || any_nak_pending;
+                       || desc_write_valid || scan_pick_valid || any_nak_pending || parked_valid;
   assign replay_clk_req = replay_busy || tx_busy;
 
 endmodule

@@ -753,6 +753,7 @@ module dunmore_rpt_tb;
     $display("FIGURE ack_turnaround_cycles %0d", ack_latency_max);
     $display("FIGURE resend_start_cycles %0d", resend_max);
     fill_gap_below_slot_wrap();
+    check_naks_during_packets();
   endtask
 
   // GAP AT A SLOT WRAP
@@ -779,6 +780,254 @@ module dunmore_rpt_tb;
     if (upstream.paused) begin
       fail("pause stayed set after a gap below a slot wrap was filled");
     end
+  endtask
+
+  // NAKS DURING NEW PACKETS
+  // The downstream is silenced, so that one-word packets stay outstanding while new packets leave,
+  // and naks are placed at chosen cycles. A nak that finds a new packet still being written starts
+  // its resend when the packet's trailer is written: the trailer is written in its dn_word cycle,
+  // the first read is issued in the next, and the read capture and the dn_word register put the
+  // resent header 4 cycles after the trailer. Without contention the header leaves 8 cycles after the
+  // nak, and a resend that follows another leaves right after its trailer.
+  localparam int PARKED_RESEND_LIMIT = 4;
+  localparam int NAK_RESEND_CYCLES = 8;
+
+  int nak_cycle[$];             // cycles counted from the anchor header at dn_word
+  int nak_target[$];            // offsets from the first packet
+  int new_trailer_cycle[$];
+  int resend_cycle[$];
+  int resend_target[$];
+  int resend_length[$];
+
+  // Sends count one-word packets and then one of the given length, with the downstream silent, and
+  // records every new trailer and every resend on dn_word until all is quiet, then acknowledges all.
+  task automatic naks_in_traffic(int count, int length, int anchor);
+    logic [7:0] first;
+    int cycle;
+    int anchor_cycle;
+    int last_event;
+    int offset;
+    int next_nak;
+    bit seen[int];
+
+    @(negedge tx_clk);
+    bc_force_word <= bc_make(1'b0, BC_NONE, 8'h00);
+    bc_force <= 1;
+    first = monitor.next;
+    new_trailer_cycle.delete();
+    resend_cycle.delete();
+    resend_target.delete();
+    resend_length.delete();
+    offer_packets(count, 1, 1, 0);
+    offer_packets(1, length, length, 0);
+
+    cycle = 0;
+    anchor_cycle = -1;
+    last_event = 0;
+    next_nak = 0;
+    while (cycle < 4000 && (anchor_cycle < 0 || next_nak < nak_cycle.size() || cycle - last_event < 80)) begin
+      // the nak due in this cycle, else a word of kind none
+      if (anchor_cycle >= 0 && next_nak < nak_cycle.size() && cycle - anchor_cycle == nak_cycle[next_nak]) begin
+        bc_force_word <= bc_make(1'b0, BC_NAK, first + 8'(nak_target[next_nak]));
+        next_nak++;
+      end else begin
+        bc_force_word <= bc_make(1'b0, BC_NONE, 8'h00);
+      end
+      @(negedge tx_clk);
+      cycle++;
+      if (dn_word[65:64] == KIND_HEADER) begin
+        offset = seq_offset(dn_word[7:0], first);
+        last_event = cycle;
+        if (offset == anchor && anchor_cycle < 0) begin
+          anchor_cycle = cycle;
+        end
+        if (seen.exists(offset)) begin
+          resend_cycle.push_back(cycle);
+          resend_target.push_back(offset);
+          resend_length.push_back(header_length(dn_word[63:0]) + 2);
+        end else begin
+          seen[offset] = 1;
+          new_trailer_cycle.push_back(cycle + header_length(dn_word[63:0]) + 1);
+        end
+      end
+    end
+    if (anchor_cycle < 0 || next_nak < nak_cycle.size()) begin
+      fail($sformatf("packet %0d of %0d did not leave, so its naks were not sent", anchor, count + 1));
+    end
+
+    // from the anchor header on
+    foreach (new_trailer_cycle[i]) begin
+      new_trailer_cycle[i] -= anchor_cycle;
+    end
+    foreach (resend_cycle[i]) begin
+      resend_cycle[i] -= anchor_cycle;
+    end
+
+    bc_force_word <= bc_make(1'b0, BC_ACK, monitor.next);
+    @(negedge tx_clk);
+    bc_force <= 0;
+    drain(20000);
+  endtask
+
+  // Checks the recorded resends against the targets expected, in order, and each header against its
+  // latest start: 8 cycles after the first nak since the packet's last resend, 4 after the last new
+  // trailer, or right after the resend before it. Keeps the worst cycles from the last new trailer
+  // to a first resend whose nak came 5 or more cycles before that trailer, and the best for others.
+  task automatic check_resends(string what, int expected[$], inout int parked_worst, inout int direct_best);
+    int asked_after;
+    int nak_at;
+    int trailer_at;
+    int previous_end;
+    int limit;
+    int lead;
+    if (resend_target.size() != expected.size()) begin
+      fail($sformatf("%s: %0d resends, expected %0d", what, resend_target.size(), expected.size()));
+      return;
+    end
+    previous_end = -1000;
+    foreach (resend_cycle[i]) begin
+      if (resend_target[i] != expected[i]) begin
+        fail($sformatf("%s: resend %0d is of packet %0d, expected %0d", what, i, resend_target[i], expected[i]));
+        return;
+      end
+      asked_after = -1000;
+      for (int k = 0; k < i; k++) begin
+        if (resend_target[k] == expected[i]) begin
+          asked_after = resend_cycle[k];
+        end
+      end
+      nak_at = -1000;
+      for (int j = nak_cycle.size() - 1; j >= 0; j--) begin
+        if (nak_target[j] == expected[i] && nak_cycle[j] > asked_after && nak_cycle[j] < resend_cycle[i]) begin
+          nak_at = nak_cycle[j];
+        end
+      end
+      if (nak_at == -1000) begin
+        fail($sformatf("%s: resend %0d of packet %0d came before its nak", what, i, expected[i]));
+        return;
+      end
+      trailer_at = -1000;
+      foreach (new_trailer_cycle[j]) begin
+        if (new_trailer_cycle[j] < resend_cycle[i]) begin
+          trailer_at = new_trailer_cycle[j];
+        end
+      end
+      limit = nak_at + NAK_RESEND_CYCLES;
+      if (trailer_at + PARKED_RESEND_LIMIT > limit) begin
+        limit = trailer_at + PARKED_RESEND_LIMIT;
+      end
+      if (previous_end + 1 > limit) begin
+        limit = previous_end + 1;
+      end
+      if (resend_cycle[i] > limit) begin
+        fail($sformatf("%s: packet %0d nak'd %0d cycles before the trailer, resent %0d after it (%0d after the nak), limit %0d",
+                       what, expected[i], trailer_at - nak_at, resend_cycle[i] - trailer_at, resend_cycle[i] - nak_at,
+                       limit - trailer_at));
+      end
+      lead = trailer_at - nak_at;
+      if (previous_end < 0 && lead >= 5 && resend_cycle[i] - trailer_at > parked_worst) begin
+        parked_worst = resend_cycle[i] - trailer_at;
+      end
+      if (previous_end < 0 && lead < 5 && resend_cycle[i] - trailer_at < direct_best) begin
+        direct_best = resend_cycle[i] - trailer_at;
+      end
+      previous_end = resend_cycle[i] + resend_length[i] - 1;
+    end
+  endtask
+
+  task automatic check_naks_during_packets();
+    logic [31:0] timeout_before;
+    logic [31:0] holdoff_before;
+    int count;
+    int lead;
+    int target;
+    int parked_worst;
+    int direct_best;
+    int other_worst;
+    int other_best;
+
+    reg_read(REG_TIMEOUT, timeout_before);
+    reg_read(REG_HOLDOFF, holdoff_before);
+    reg_write(REG_TIMEOUT, 32'hFFFF);
+    reg_write(REG_HOLDOFF, 32'd0);
+    config_settle();
+    monitor.timeout = 'hFFFF;
+    monitor.holdoff = 0;
+    downstream.send_naks = 0;
+    parked_worst = -1;
+    direct_best = 1000;
+
+    // one nak, 20 cycles before a 32-word packet's trailer to 3 cycles after it
+    for (int trial = 0; trial < 24; trial++) begin
+      lead = 20 - trial;
+      count = 8 + (trial * 13) % 33;
+      target = random_below(test_random, count);
+      nak_cycle = {33 - lead};
+      nak_target = {target};
+      naks_in_traffic(count, 32, count);
+      check_resends($sformatf("%0d outstanding, nak %0d cycles before the trailer", count, lead), {target},
+                    parked_worst, direct_best);
+    end
+    $display("nak during a 32-word packet: resent at most %0d cycles after the trailer for naks 5 to 20 ahead, %0d at best for later naks",
+             parked_worst, direct_best);
+    if (parked_worst > direct_best) begin
+      fail($sformatf("a nak during a 32-word packet was resent %0d cycles after the trailer, a later nak %0d",
+                     parked_worst, direct_best));
+    end
+
+    // a second nak acknowledges the packet of the first
+    other_worst = -1;
+    other_best = 1000;
+    for (int trial = 0; trial < 3; trial++) begin
+      nak_cycle = {10 + 4 * trial, 20 + 3 * trial};
+      nak_target = {2 + trial, 5 + 2 * trial};
+      naks_in_traffic(12, 32, 12);
+      check_resends("two naks during a 32-word packet", {5 + 2 * trial}, other_worst, other_best);
+    end
+    $display("two naks during a 32-word packet: the later resent at most %0d cycles after the trailer", other_worst);
+
+    // the 32-word packet nak'd while it is written and again while it is resent
+    for (int trial = 0; trial < 3; trial++) begin
+      nak_cycle = {20 + trial, 50 + 5 * trial};
+      nak_target = {10, 10};
+      naks_in_traffic(10, 32, 10);
+      check_resends("a nak during the resend of a 32-word packet", {10, 10}, other_worst, other_best);
+    end
+
+    // One-word packets, nak'd at each cycle of two of them, alone, followed by a nak out of range, or
+    // followed by a nak of the next packet. Some of these naks are decoded while the descriptor of a
+    // new packet is written.
+    other_worst = -1;
+    other_best = 1000;
+    for (int shift = 0; shift < 6; shift++) begin
+      nak_cycle = {shift};
+      nak_target = {0};
+      naks_in_traffic(16, 1, 1);
+      check_resends($sformatf("nak %0d cycles after the second header of one-word packets", shift), {0},
+                    other_worst, other_best);
+
+      nak_cycle = {shift, shift + 1};
+      nak_target = {0, 100};
+      bc_range_low++;
+      naks_in_traffic(16, 1, 1);
+      check_resends($sformatf("nak %0d cycles after the second header of one-word packets, then one out of range",
+                              shift), {0}, other_worst, other_best);
+
+      nak_cycle = {shift, shift + 1};
+      nak_target = {0, 1};
+      naks_in_traffic(16, 1, 1);
+      check_resends($sformatf("nak %0d cycles after the second header of one-word packets, then one of the next",
+                              shift), {1}, other_worst, other_best);
+    end
+    $display("nak during one-word packets: resent at most %0d cycles after the last new trailer for naks 5 or more ahead",
+             other_worst);
+
+    downstream.send_naks = 1;
+    reg_write(REG_TIMEOUT, timeout_before);
+    reg_write(REG_HOLDOFF, holdoff_before);
+    config_settle();
+    monitor.timeout = int'(timeout_before);
+    monitor.holdoff = int'(holdoff_before);
   endtask
 
   // ERRORS
