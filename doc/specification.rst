@@ -163,11 +163,20 @@ Receiver
 
 - The scoreboard holds one entry per sequence offset below ``WINDOW``, in
   flops. A stored packet at offset 0 commits together with the stored run
-  behind it.
+  behind it, in the cycle that judges its trailer: ``expected`` and the
+  commit slot move past the whole run and the run's entries clear at once.
+- The stored run behind ``expected`` is found in two register stages after
+  each change of the scoreboard, so the wide search stays off the ack path.
+  The first stage finds the first free position after ``expected`` with a
+  tree search on the scoreboard as it stands. The second registers the
+  run's scoreboard bits, its length, and ``expected`` and the commit slot
+  past it. Good packet ends are at least three cycles apart, and the next
+  one comes at least three cycles after a sync word or a flush, so both
+  stages are current when a trailer is judged.
 - Packets are numbered by slot, a count that advances by one per committed
-  packet and never jumps. A sequence maps to its slot through an offset that
-  a sync moves. The descriptor (start word, length, hop, type) is written at
-  its slot address in ``u_desc``.
+  packet. A sequence maps to its slot through an offset that a sync moves.
+  The descriptor (start word, length, hop, type) is written at its slot
+  address in ``u_desc``.
 - A packet is accepted only while its slot is below the synchronized release
   slot plus 256, so a descriptor is never overwritten before it is released.
 - Ring space is reserved at the header from its length. The storage rule
@@ -177,8 +186,9 @@ Receiver
 - A storage-order list of ``WINDOW`` entries, in flops, lets the receiver
   reclaim ring space in storage order, skipping released and dropped packets.
 - The commit slot crosses to ``tx_clk`` as a Gray count once the descriptor
-  and the words are written. The release slot comes back the same way after
-  a packet's last read.
+  and the words are written. After a filled gap the Gray count follows the
+  commit slot one step a cycle. The release slot comes back the same way
+  after a packet's last read.
 
 Pause levels
 ~~~~~~~~~~~~
@@ -2092,7 +2102,11 @@ its ports.
      - Single packets without contention. Prints
        ``FIGURE ack_turnaround_cycles`` and ``FIGURE resend_start_cycles``,
        the worst seen. Then a packet lost at the last slot below a multiple
-       of 256 and stored behind 35 later packets.
+       of 256 and stored behind 35 later packets. Then runs of 4 to 40
+       stored packets of 1 to 3 words behind a gap that fills after an idle
+       spell, alone and with a packet right behind: the first ack after the
+       trailer that fills the gap carries the end of the run, and the
+       packet behind is acknowledged, each within 6 cycles.
    * - errors
      - Bad CRC, lost and duplicated packets, corrupted and lost backchannel
        words, timeouts, resends per loss counted, a nak at every cycle of a

@@ -196,7 +196,6 @@ module rpt_rx
   logic list_reclaim;
   logic [5:0] list_reclaim_words;
   logic [8:0] store_slot;
-  logic [8:0] sync_commit_slot;
 
   rpt_rx_list #(
     .ENTRIES(ENTRIES)
@@ -209,7 +208,7 @@ module rpt_rx
     .push_slot(store_slot),
     .push_words(pkt_length + 6'd1),
     .drop_uncommitted(list_drop),
-    .commit_slot(sync_commit_slot),
+    .commit_slot(commit_slot),
     .release_slot(rx_release_slot),
     .count(list_count),
     .reclaim(list_reclaim),
@@ -233,9 +232,10 @@ module rpt_rx
   assign header_write = f2_header && f2_length_ok && header_fits && cfg_valid && rx_ring_run && !rx_ring_flush;
 
   // ACCEPTANCE PRECOMPUTE
-  // The checks run from the header while the payload arrives. Commit steps
-  // move expected and the commit slot together and leave top and missing
-  // alone, and reclaim only frees space, so the results stay valid.
+  // The checks run from the header while the payload arrives. Only a packet
+  // end, a sync word or a flush moves expected, top and missing, and none of
+  // them falls inside a packet that is still stored. Reclaim only frees
+  // space, so the results stay valid.
   logic [7:0] p0_offset;
   logic [7:0] p0_gap;
   logic p0_stored;
@@ -334,7 +334,7 @@ module rpt_rx
   logic crc_error;
   logic drop;
   logic sync_now;
-  logic walk;
+  logic fill;
 
   assign in_order = pkt_seq == expected;
   assign words_ok = $signed({5'd0, reserve}) <= p1_words_limit;
@@ -349,38 +349,94 @@ module rpt_rx
   assign crc_error = f2_end && f2_malformed && cfg_valid;
   assign drop = f2_end && !store;
   assign sync_now = f2_sync && cfg_valid;
-  assign walk = stored[expected[SBW-1:0]] && !sync_now && !rx_ring_flush;
+  assign fill = store && in_order;
 
   assign store_slot = p1_slot;
   assign list_push = store && !rx_ring_flush;
   assign list_drop = sync_now;
 
-  // WALK REMAINDER
-  // A sync word can arrive while the walk is still stepping through a filled
-  // gap. Commit the rest of that run with the sync, since those packets count
-  // as committed from the cycle the gap was filled.
-  logic [SCORE_BITS-1:0] stored_ahead;
-  logic [8:0] walk_left;
+  // STORED RUN
+  // The run of stored packets behind expected is found in two register
+  // stages after every change of the scoreboard, to keep the search off the
+  // ack path. Good packet ends come at least three cycles apart, and at
+  // least three cycles after a sync word or a flush, so both stages are
+  // current whenever a trailer is judged. The search takes positions as
+  // they stand, so the scoreboard is never rotated by expected.
+  logic [SCORE_BITS-1:0] open_any;    // not stored, expected included
+  logic [SCORE_BITS-1:0] open_above;  // not stored and above expected
+  logic [SBW-1:0] expected_low;
+  logic [SBW-1:0] run_end;            // first open position after expected
+  logic run_wraps;                    // run_end lies at or below expected
+  logic [SBW-1:0] run_count;
+  logic [SCORE_BITS-1:0] run_mask;
+  logic [SBW-1:0] run_length;
+  logic [7:0] run_expected;
+  logic [8:0] run_slot;
+
+  // The lowest set bit is found by a tree of SBW levels.
+  function automatic logic [SBW-1:0] lowest_set(input logic [SCORE_BITS-1:0] bits);
+    logic [SCORE_BITS-1:0] found;
+    logic [SCORE_BITS-1:0][SBW-1:0] index;
+    found = bits;
+    for (int i = 0; i < SCORE_BITS; i++) begin
+      index[i] = SBW'(i);
+    end
+    for (int level = 1; level <= SBW; level++) begin
+      for (int k = 0; k < (SCORE_BITS >> level); k++) begin
+        index[k] = found[2 * k] ? index[2 * k] : index[2 * k + 1];
+        found[k] = found[2 * k] || found[2 * k + 1];
+      end
+    end
+    return index[0];
+  endfunction
+
+  assign expected_low = expected[SBW-1:0];
 
   always_comb begin
-    for (int i = 0; i < SCORE_BITS; i++) begin
-      stored_ahead[i] = stored[SBW'(expected[SBW-1:0] + SBW'(i))];
-    end
-    walk_left = 9'(SCORE_BITS);
-    for (int i = SCORE_BITS - 1; i >= 0; i--) begin
-      if (!stored_ahead[i]) begin
-        walk_left = 9'(i);
-      end
+    for (int j = 0; j < SCORE_BITS; j++) begin
+      open_any[j] = !stored[j];
+      open_above[j] = !stored[j] && (SBW'(j) > expected_low);
     end
   end
 
-  assign sync_commit_slot = commit_slot + walk_left;
+  // Expected itself is never stored, so the search always ends.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_end <= SBW'(1);
+      run_wraps <= 1'b0;
+    end else if (open_above != '0) begin
+      run_end <= lowest_set(open_above);
+      run_wraps <= 1'b0;
+    end else begin
+      run_end <= lowest_set(open_any);
+      run_wraps <= 1'b1;
+    end
+  end
+
+  // The run's scoreboard bits, its length and the state after it commits.
+  assign run_count = run_end - expected_low - SBW'(1);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_mask <= '0;
+      run_length <= '0;
+      run_expected <= 8'd1;
+      run_slot <= 9'd1;
+    end else begin
+      for (int j = 0; j < SCORE_BITS; j++) begin
+        if (run_wraps) begin
+          run_mask[j] <= (SBW'(j) > expected_low) || (SBW'(j) < run_end);
+        end else begin
+          run_mask[j] <= (SBW'(j) > expected_low) && (SBW'(j) < run_end);
+        end
+      end
+      run_length <= run_count;
+      run_expected <= expected + 8'(run_count) + 8'd1;
+      run_slot <= commit_slot + 9'(run_count) + 9'd1;
+    end
+  end
 
   // SEQUENCE AND SCOREBOARD
-  logic advance;
-
-  assign advance = (store && in_order) || walk;
-
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       synced <= 1'b0;
@@ -403,29 +459,23 @@ module rpt_rx
         missing <= '0;
         out_of_order <= '0;
         stored <= '0;
-      end else begin
-        if (advance) begin
-          expected <= expected + 8'd1;
-        end
-        if (store) begin
-          top <= p1_top;
-          missing <= p1_missing;
-        end
-        out_of_order <= out_of_order + {7'd0, store && !in_order} - {7'd0, walk};
-        if (walk) begin
-          stored[expected[SBW-1:0]] <= 1'b0;
-        end
-        if (store && !in_order) begin
-          stored[pkt_seq[SBW-1:0]] <= 1'b1;
-        end
+      end else if (fill) begin
+        expected <= run_expected;
+        top <= p1_top;
+        missing <= p1_missing;
+        out_of_order <= out_of_order - 8'(run_length);
+        stored <= stored & ~run_mask;
+      end else if (store) begin
+        top <= p1_top;
+        missing <= p1_missing;
+        out_of_order <= out_of_order + 8'd1;
+        stored[pkt_seq[SBW-1:0]] <= 1'b1;
       end
 
       if (rx_ring_flush) begin
         commit_slot <= '0;
-      end else if (sync_now) begin
-        commit_slot <= sync_commit_slot;
-      end else if (advance) begin
-        commit_slot <= commit_slot + 9'd1;
+      end else if (fill && !sync_now) begin
+        commit_slot <= run_slot;
       end
     end
   end
@@ -536,7 +586,7 @@ module rpt_rx
     end else if (rx_ring_flush) begin
       rx_flush_count <= {1'b0, unreleased} + {2'd0, out_of_order};
     end else if (sync_now) begin
-      rx_flush_count <= {2'd0, out_of_order} - {1'b0, walk_left};
+      rx_flush_count <= {2'd0, out_of_order};
     end else begin
       rx_flush_count <= '0;
     end
@@ -561,9 +611,7 @@ module rpt_rx
   logic send_ack;
 
   // A nak goes only while a stored packet waits behind the gap at expected.
-  // While the walk steps through a filled gap, expected names a stored packet,
-  // so the nak waits and an owed ack may go first.
-  assign held_waits = (out_of_order != 8'd0) && !stored[expected[SBW-1:0]];
+  assign held_waits = out_of_order != 8'd0;
   assign nak_ready = nak_owed && held_waits;
 
   assign owed_any = request_owed || confirm_owed || nak_owed || ack_owed;
@@ -606,7 +654,7 @@ module rpt_rx
         nak_owed <= 1'b0;
       end
 
-      if (store || duplicate || walk) begin
+      if (store || duplicate) begin
         ack_owed <= 1'b1;
       end else if (send_ack) begin
         ack_owed <= 1'b0;
@@ -698,7 +746,7 @@ module rpt_rx
   logic [2:0] hold;
   logic activity;
 
-  assign activity = (word_kind != KIND_IDLE) || f2_end || owed_any || walk || list_reclaim || rx_wake;
+  assign activity = (word_kind != KIND_IDLE) || f2_end || owed_any || list_reclaim || rx_wake;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin

@@ -218,9 +218,16 @@ module dunmore_rpt_tb;
   logic [7:0] dup_ack = '0;
   int dup_seen = 0;
 
+  // ack log
+  bit ack_log_on = 0;
+  longint ack_log_cycle[$];
+  logic [7:0] ack_log_seq[$];
+  longint moved_cycle[256];     // last cycle at the port at which expected moved to this sequence
+
   initial begin
     for (int i = 0; i < 256; i++) begin
       gap_cycle[i] = -1000;
+      moved_cycle[i] = -1000;
     end
   end
 
@@ -303,6 +310,10 @@ module dunmore_rpt_tb;
           if (up_bc[14:13] != BC_NONE) begin
             up_non_none++;
           end
+          if (ack_log_on && up_bc[14:13] == BC_ACK) begin
+            ack_log_cycle.push_back(rx_cycle);
+            ack_log_seq.push_back(up_bc[12:5]);
+          end
           if (ack_waiting && up_bc[14:13] == BC_ACK && up_bc[12:5] == ack_value) begin
             ack_waiting = 0;
             if (ack_measure) begin
@@ -321,6 +332,7 @@ module dunmore_rpt_tb;
       duplicates_before = rpt_tb_ref::stored_duplicates;
       rpt_tb_ref::mirror_word(up_word);
       if (rpt_tb_ref::mirror_mode == rpt_tb_ref::MIRROR_STRICT && rpt_tb_ref::expected != expected_before) begin
+        moved_cycle[rpt_tb_ref::expected] = rx_cycle;
         ack_waiting = 1;
         ack_value = rpt_tb_ref::expected;
         ack_from = rx_cycle;
@@ -753,6 +765,106 @@ module dunmore_rpt_tb;
     $display("FIGURE ack_turnaround_cycles %0d", ack_latency_max);
     $display("FIGURE resend_start_cycles %0d", resend_max);
     fill_gap_below_slot_wrap();
+    for (int trial = 0; trial < 12; trial++) begin
+      fill_stored_run(run_sizes[trial / 2], trial % 2 == 1);
+    end
+  endtask
+
+  // FILLED GAP
+  // Packets b + 1 to b + k are stored behind a lost packet b, which arrives after the link has been
+  // idle. The gap fills with the whole run at once, so the first ack after b's trailer carries b + k + 1,
+  // and a packet that follows b back to back is acknowledged as soon as any other.
+  int run_sizes[6] = '{4, 11, 22, 31, 38, 40};
+
+  // The first logged ack after a cycle at the port that carries least or a later sequence, as its
+  // latency and sequence. The latency is -1 if none came within 300 cycles of the last move.
+  function automatic void first_ack_after(longint from, logic [7:0] least, output int latency,
+                                          output logic [7:0] seq);
+    latency = -1;
+    seq = '0;
+    foreach (ack_log_cycle[i]) begin
+      if (ack_log_cycle[i] > from && seq_offset(ack_log_seq[i], least) < 128) begin
+        latency = int'(ack_log_cycle[i] - from) + 1;
+        seq = ack_log_seq[i];
+        return;
+      end
+    end
+  endfunction
+
+  task automatic fill_stored_run(int run, bit follow);
+    logic [7:0] base_seq;
+    logic [7:0] run_next;
+    logic [7:0] ack_seq;
+    int latency;
+    int waited;
+    int timeout_before;
+    longint filled_at;
+    longint followed_at;
+
+    base_seq = upstream.next;
+    run_next = base_seq + 8'(run + 1);
+    timeout_before = upstream.timeout;
+    upstream.timeout = 4000;
+    up_bc_path.drop_naks = 1;
+    up_link.late_seq[base_seq] = 1;
+    if (follow) begin
+      up_link.late_seq[run_next] = 1;
+    end
+    offer_packets(run + 1 + int'(follow), 1, 3, 0);
+    waited = 0;
+    while (rpt_tb_ref::stored_id.size() < run && waited < 2000) begin
+      rx_cycles(1);
+      waited++;
+    end
+    if (rpt_tb_ref::stored_id.size() != run) begin
+      fail($sformatf("%0d of %0d packets were stored behind a gap", rpt_tb_ref::stored_id.size(), run));
+    end
+    rx_cycles(60);
+    ack_log_cycle.delete();
+    ack_log_seq.delete();
+    ack_log_on = 1;
+    up_link.late_release = 1;
+    waited = 0;
+    while (rpt_tb_ref::expected != run_next + 8'(follow) && waited < 2000) begin
+      rx_cycles(1);
+      waited++;
+    end
+    waited = 0;
+    while ((ack_log_seq.size() == 0 || ack_log_seq[$] != run_next + 8'(follow)) && waited < 300) begin
+      rx_cycles(1);
+      waited++;
+    end
+    rx_cycles(ACK_LIMIT);
+    ack_log_on = 0;
+
+    // first ack after the gap filled
+    filled_at = moved_cycle[run_next];
+    first_ack_after(filled_at, base_seq, latency, ack_seq);
+    $display("gap below a run of %0d filled: first ack %0d cycles after the trailer, carrying %0d (run ends at %0d)",
+             run, latency, ack_seq, run_next);
+    if (latency < 0) begin
+      fail($sformatf("gap below a run of %0d filled: no ack after the trailer", run));
+    end else if (latency > ACK_LIMIT || seq_offset(ack_seq, run_next) > int'(follow)) begin
+      fail($sformatf("gap below a run of %0d filled: first ack %0d cycles after the trailer carried %0d, expected %0d within %0d cycles",
+                     run, latency, ack_seq, run_next, ACK_LIMIT));
+    end
+
+    // ack of the packet behind the run
+    if (follow) begin
+      followed_at = moved_cycle[run_next + 8'd1];
+      first_ack_after(followed_at, run_next + 8'd1, latency, ack_seq);
+      $display("packet right behind a filled run of %0d: acked %0d cycles after its trailer", run, latency);
+      if (latency < 0) begin
+        fail($sformatf("packet right behind a filled run of %0d: no ack of %0d after its trailer", run, run_next + 8'd1));
+      end else if (latency > ACK_LIMIT) begin
+        fail($sformatf("packet right behind a filled run of %0d: ack of %0d came %0d cycles after its trailer, limit %0d",
+                       run, run_next + 8'd1, latency, ACK_LIMIT));
+      end
+    end
+
+    up_bc_path.drop_naks = 0;
+    upstream.timeout = timeout_before;
+    drain(20000);
   endtask
 
   // GAP AT A SLOT WRAP

@@ -20,6 +20,8 @@ module rpt_tb_word_link (
   int drop_sync = 0;            // sync words to lose
   int hold_seq[256];            // packets held back and sent after the next packet
   int hold_gap = 0;             // idle words between that packet and the held one
+  int late_seq[256];            // packets kept back until late_release
+  bit late_release = 0;         // set to send the kept packets back to back in idle slots
   logic [65:0] inject[$];       // words sent in place of the next idle words
 
   // STATISTICS
@@ -35,6 +37,8 @@ module rpt_tb_word_link (
   logic [65:0] held[$];
   int hold_state = 0;           // 0 none, 1 taking, 2 before the next packet, 3 in it, 4 after it
   int hold_count = 0;
+  logic [65:0] late[$];
+  bit late_taking = 0;
 
   initial begin
     for (int i = 0; i < 256; i++) begin
@@ -42,6 +46,7 @@ module rpt_tb_word_link (
       corrupt_seq[i] = 0;
       kind_to_sync_seq[i] = 0;
       hold_seq[i] = 0;
+      late_seq[i] = 0;
     end
     random_state = random_seed(seed, 7);
     word_out = '0;
@@ -131,6 +136,31 @@ module rpt_tb_word_link (
     return value;
   endfunction
 
+  // Kept packets leave in their order, so the sender must stay idle while they go.
+  function automatic logic [65:0] kept(logic [65:0] value);
+    logic [65:0] head;
+    if (value[65:64] == KIND_HEADER) begin
+      late_taking = late_seq[value[7:0]] > 0;
+      if (late_taking) begin
+        late_seq[value[7:0]]--;
+      end
+    end else if (value[65:64] != KIND_BODY) begin
+      late_taking = 0;
+    end
+    if (late_taking) begin
+      late.push_back(value);
+      return '0;
+    end
+    if (late_release && value == '0 && late.size() > 0) begin
+      head = late.pop_front();
+      if (late.size() == 0) begin
+        late_release = 0;
+      end
+      return head;
+    end
+    return value;
+  endfunction
+
   function automatic logic [65:0] injected_word(logic [65:0] value);
     if (inject.size() > 0 && value == '0) begin
       injected++;
@@ -162,7 +192,7 @@ module rpt_tb_word_link (
 
   always @(negedge clk) begin
     logic [65:0] head;
-    line.push_back(random_fault(injected_word(reordered(scripted(word_in)))));
+    line.push_back(random_fault(injected_word(kept(reordered(scripted(word_in))))));
     while (line.size() > delay) begin
       head = line.pop_front();
       word_out <= head;
