@@ -399,9 +399,11 @@ clock gates).
 The rx gate opens on the first non-idle word in the input register. It stays
 open while pause is asserted, while any backchannel word is owed, during the
 sync-request loop and for a few cycles after the synchronized release slot
-moves, so that pause can fall while the upstream sends only idle words. The
-last ``up_bc`` word before the gate closes is a word of kind none with the
-current pause, because ``up_bc`` holds its value while the gate is closed.
+moves, so that pause can fall while the upstream sends only idle words. It
+also opens while the receive configuration copy is acknowledged, so that
+pause follows new levels on an idle link. The last ``up_bc`` word before the
+gate closes is a word of kind none with the current pause, because ``up_bc``
+holds its value while the gate is closed.
 
 At least 90% of all flops sit behind a functional clock gate. The
 controllers' own pulse gates do not count. The always-on flops are the
@@ -2116,7 +2118,10 @@ its ports.
      - AXI back-pressure that raises pause and releases it, back-to-back
        1-word packets held by back-pressure and then a burst loss, a lost head
        packet with its naks above high water, and the burst loss of packets
-       0 to 7 with 8 to 14 stored
+       0 to 7 with 8 to 14 stored. Then each pause level lowered below what
+       the ring holds while committed packets wait behind downstream pause
+       and ``up_word`` is idle: pause on ``up_bc`` within 60 ``hclk``
+       cycles of the write, and off again when the level goes back up
    * - sync
      - Upstream sync in mid-traffic with committed and out-of-order packets
        present, a lost sync word after a sender reset, repeated sync requests

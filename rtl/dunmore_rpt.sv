@@ -248,6 +248,7 @@ module dunmore_rpt #(
     .cfg_window       (rx_cfg_window),
     .cfg_pause_words  (rx_cfg_pause_words),
     .cfg_pause_packets(rx_cfg_pause_packets),
+    .cfg_ack          (rx_cfg_ack),
     .cnt_packets      (cnt_packets),
     .cnt_crc_errors   (cnt_crc_errors),
     .cnt_format_errors(cnt_format_errors),

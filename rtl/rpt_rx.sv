@@ -15,6 +15,7 @@ module rpt_rx
   input  logic [7:0]  cfg_window,
   input  logic [8:0]  cfg_pause_words,
   input  logic [7:0]  cfg_pause_packets,
+  input  logic        cfg_ack,
   output logic [15:0] cnt_packets,
   output logic [15:0] cnt_crc_errors,
   output logic [15:0] cnt_format_errors,
@@ -742,7 +743,9 @@ module rpt_rx
   // Gated flops see their first edge two cycles after a request, so the
   // hold count keeps the gate open across the one-cycle gaps that follow
   // each step, and the gate closes only after up_bc carries a word of kind
-  // none with the current pause.
+  // none with the current pause. The copy acknowledge rises as new levels
+  // load and stays high for some cycles, so pause is taken again from them
+  // while the link is idle.
   logic [2:0] hold;
   logic activity;
 
@@ -766,6 +769,7 @@ module rpt_rx
                    || (up_bc[14:13] != BC_NONE)
                    || (cfg_valid && pause)
                    || (cfg_valid && !synced)
+                   || cfg_ack
                    || rx_wake;
 
 endmodule

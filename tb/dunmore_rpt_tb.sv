@@ -1227,6 +1227,68 @@ module dunmore_rpt_tb;
     reg_write(REG_PAUSE_WORDS, 32'h190);
     reg_write(REG_PAUSE_PACKETS, window_param - 24);
     config_settle();
+    lower_levels_while_idle();
+  endtask
+
+  // LEVELS LOWERED WHILE IDLE
+  // Six committed packets of 8 words wait behind downstream pause, and up_word carries idle words only.
+  // Levels of 2 packets or 8 words lie below what the ring then holds, so each must set pause on up_bc
+  // once it has loaded, and pause must fall again when the level goes back up.
+  task automatic lower_levels_while_idle();
+    logic [7:0] level_addr[2] = '{REG_PAUSE_PACKETS, REG_PAUSE_WORDS};
+    logic [31:0] level_low[2] = '{32'd2, 32'd8};
+    logic [31:0] level_high[2] = '{32'hFF, 32'h1FF};
+    realtime written_at;
+    int waited;
+
+    reg_write(REG_PAUSE_WORDS, 32'h1FF);
+    reg_write(REG_PAUSE_PACKETS, 32'hFF);
+    config_settle();
+    downstream.pause = 1;
+    tx_cycles(60);
+    offer_packets(6, 8, 8, 0);
+    waited = 0;
+    while ((rpt_tb_ref::offer_queue.size() > 0 || upstream.base != upstream.next) && waited < 3000) begin
+      rx_cycles(1);
+      waited++;
+    end
+    rx_cycles(200);
+    if (up_bc[15]) begin
+      fail("pause on up_bc before the levels were lowered");
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      reg_write(level_addr[i], level_low[i]);
+      written_at = $realtime;
+      waited = 0;
+      while (!up_bc[15] && waited < 60) begin
+        h_cycles(1);
+        waited++;
+      end
+      if (!up_bc[15]) begin
+        fail($sformatf("register 0x%02h lowered to %0d while idle: no pause on up_bc within 60 hclk cycles",
+                       level_addr[i], level_low[i]));
+      end else begin
+        $display("register 0x%02h lowered to %0d while idle: pause on up_bc %.0f ns after the write", level_addr[i],
+                 level_low[i], $realtime - written_at);
+      end
+      reg_write(level_addr[i], level_high[i]);
+      waited = 0;
+      while (up_bc[15] && waited < 60) begin
+        h_cycles(1);
+        waited++;
+      end
+      if (up_bc[15]) begin
+        fail($sformatf("register 0x%02h raised to %0d: pause stayed on up_bc", level_addr[i], level_high[i]));
+      end
+      rx_cycles(200);
+    end
+
+    downstream.pause = 0;
+    drain(30000);
+    reg_write(REG_PAUSE_WORDS, 32'h190);
+    reg_write(REG_PAUSE_PACKETS, window_param - 24);
+    config_settle();
   endtask
 
   // SYNC
