@@ -173,6 +173,9 @@ Receiver
   past it. Good packet ends are at least three cycles apart, and the next
   one comes at least three cycles after a sync word or a flush, so both
   stages are current when a trailer is judged.
+- A packet whose scoreboard entry is set is a duplicate at any offset below
+  ``WINDOW``, also after the WINDOW register has been lowered under the
+  offset of a packet that is still stored.
 - Packets are numbered by slot, a count that advances by one per committed
   packet. A sequence maps to its slot through an offset that a sync moves.
   The descriptor (start word, length, hop, type) is written at its slot
@@ -2113,7 +2116,9 @@ its ports.
      - Bad CRC, lost and duplicated packets, corrupted and lost backchannel
        words, timeouts, resends per loss counted, a nak at every cycle of a
        packet's last five words, a lost nak'd resend that times out while new
-       packets leave back to back
+       packets leave back to back, and a packet stored at d = 4 sent again
+       after WINDOW is lowered to 1, which must count as a duplicate and be
+       acknowledged
    * - pause
      - AXI back-pressure that raises pause and releases it, back-to-back
        1-word packets held by back-pressure and then a burst loss, a lost head

@@ -287,6 +287,9 @@ module rpt_rx
 
   assign slot_ahead = p0_slot - rx_release_slot;
 
+  // A packet stays stored at its offset when the WINDOW register is lowered
+  // later, so a second copy is matched against the scoreboard up to the
+  // WINDOW parameter. Above it the scoreboard index wraps onto other offsets.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       p1_in_window <= 1'b0;
@@ -302,7 +305,7 @@ module rpt_rx
     end else begin
       p1_in_window <= p0_offset < cfg_window;
       p1_duplicate <= (p0_offset != 8'd0) && (offset_below <= cfg_window);
-      p1_stored <= p0_stored;
+      p1_stored <= p0_stored && (p0_offset < 8'(WINDOW));
       p1_slot_ok <= !slot_ahead[8];
       p1_slot <= p0_slot;
       if (gap_negative) begin
@@ -344,9 +347,9 @@ module rpt_rx
   assign good_end = f2_end && f2_good && cfg_valid;
   assign checked = good_end && synced;
   assign store = checked && p1_in_window && !p1_stored && space_ok;
-  assign duplicate = checked && (p1_duplicate || (p1_in_window && p1_stored));
+  assign duplicate = checked && (p1_duplicate || p1_stored);
   assign no_space = checked && p1_in_window && !p1_stored && !space_ok;
-  assign out_of_window = good_end && (!synced || (!p1_in_window && !p1_duplicate));
+  assign out_of_window = good_end && (!synced || (!p1_in_window && !p1_duplicate && !p1_stored));
   assign crc_error = f2_end && f2_malformed && cfg_valid;
   assign drop = f2_end && !store;
   assign sync_now = f2_sync && cfg_valid;

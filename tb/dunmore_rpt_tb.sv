@@ -217,6 +217,7 @@ module dunmore_rpt_tb;
   longint dup_from = 0;
   logic [7:0] dup_ack = '0;
   int dup_seen = 0;
+  int dup_latency = 0;
 
   // ack log
   bit ack_log_on = 0;
@@ -251,8 +252,9 @@ module dunmore_rpt_tb;
     if (value[14:13] == BC_NAK) begin
       fail($sformatf("up_bc sent a nak of %0d after a second copy of a stored packet", value[12:5]));
     end
-    if (value[14:13] == BC_ACK && value[12:5] == dup_ack && rx_cycle - dup_from + 1 <= ACK_LIMIT) begin
+    if (value[14:13] == BC_ACK && value[12:5] == dup_ack && rx_cycle - dup_from + 1 <= ACK_LIMIT && !dup_acked) begin
       dup_acked = 1;
+      dup_latency = int'(rx_cycle - dup_from) + 1;
     end
     if (rx_cycle - dup_from >= 16) begin
       dup_watch = 0;
@@ -951,6 +953,7 @@ module dunmore_rpt_tb;
                          "a second copy of a stored packet");
     counter_delta_expect(RX_DUPLICATES, duplicates_before, rpt_tb_ref::count_min[RX_DUPLICATES] - duplicates_min,
                          "a second copy of a stored packet");
+    resend_stored_after_window_lowered();
 
     // gap filled behind a nak
     // The link holds a packet back and delivers it after the next one; with no idle words between them
@@ -1113,6 +1116,71 @@ module dunmore_rpt_tb;
     up_link.bit_error_ppm = 0;
     up_link.word_loss_ppm = 0;
     up_link.kind_error_ppm = 0;
+  endtask
+
+  // STORED PACKET AFTER A LOWER WINDOW
+  // Packets b to b + 3 are lost twice and their naks are lost, so b + 4 is stored at d = 4. WINDOW is then
+  // lowered to 1, and the first timeout round brings b + 4 back alone. Its sequence is still stored, so
+  // it is a duplicate, counted and acknowledged with b, and not out of window.
+  task automatic resend_stored_after_window_lowered();
+    logic [7:0] base_seq;
+    logic [31:0] duplicates_before;
+    logic [31:0] out_of_window_before;
+    int seen_before;
+    int timeout_before;
+    int waited;
+
+    h_cycles(150);
+    counter_read(RX_DUPLICATES, duplicates_before);
+    counter_read(RX_OUT_OF_WINDOW, out_of_window_before);
+    base_seq = upstream.next;
+    for (int i = 0; i < 4; i++) begin
+      up_link.drop_seq[8'(base_seq + i)] = 2;
+    end
+    up_bc_path.drop_naks = 1;
+    timeout_before = upstream.timeout;
+    upstream.timeout = 1000;
+    offer_packets(5, 2, 6, 0);
+    waited = 0;
+    while (!rpt_tb_ref::stored_id.exists(int'(base_seq + 8'd4)) && waited < 500) begin
+      rx_cycles(1);
+      waited++;
+    end
+    if (!rpt_tb_ref::stored_id.exists(int'(base_seq + 8'd4))) begin
+      fail("no packet was stored at d = 4");
+    end
+
+    // lower WINDOW while the link is quiet
+    reg_write(REG_WINDOW, 32'd1);
+    config_settle();
+    rpt_tb_ref::rx_window = 1;
+
+    seen_before = dup_seen;
+    dup_check = 1;
+    waited = 0;
+    while (dup_seen == seen_before && waited < 2000) begin
+      rx_cycles(1);
+      waited++;
+    end
+    rx_cycles(20);
+    dup_check = 0;
+    if (dup_seen == seen_before) begin
+      fail("the stored packet did not come again after WINDOW was lowered");
+    end else if (dup_acked) begin
+      $display("stored packet %0d sent again after WINDOW was lowered to 1: ack of %0d %0d cycles after its trailer",
+               base_seq + 8'd4, dup_ack, dup_latency);
+    end
+    h_cycles(150);
+    counter_delta_expect(RX_DUPLICATES, duplicates_before, 1, "a stored packet sent again after WINDOW was lowered to 1");
+    counter_delta_expect(RX_OUT_OF_WINDOW, out_of_window_before, 0,
+                         "a stored packet sent again after WINDOW was lowered to 1");
+
+    up_bc_path.drop_naks = 0;
+    drain(20000);
+    upstream.timeout = timeout_before;
+    reg_write(REG_WINDOW, window_param);
+    config_settle();
+    rpt_tb_ref::rx_window = window_param;
   endtask
 
   // PAUSE

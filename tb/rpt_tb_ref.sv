@@ -331,18 +331,20 @@ package rpt_tb_ref;
       ring_words[packet.id] = packet.length() + 1;
       return;
     end
+    // A stored packet is kept when the window is lowered later, so its second copy is a duplicate
+    // wherever it now falls.
     offset = seq_offset(packet.header[7:0], expected);
+    if (stored_id.exists(int'(packet.header[7:0]))) begin
+      count_event(RX_DUPLICATES, certain);
+      stored_duplicates++;
+      return;
+    end
     if (offset >= 256 - rx_window) begin
       count_event(RX_DUPLICATES, certain);
       return;
     end
     if (offset >= rx_window) begin
       count_event(RX_OUT_OF_WINDOW, certain);
-      return;
-    end
-    if (stored_id.exists(int'(packet.header[7:0]))) begin
-      count_event(RX_DUPLICATES, certain);
-      stored_duplicates++;
       return;
     end
     highest = offset;
