@@ -164,11 +164,23 @@ Receiver
 
 - The scoreboard holds one entry per sequence offset below ``WINDOW``, in
   flops. A stored packet at offset 0 commits together with the stored run
-  behind it.
+  behind it, in the cycle that judges its trailer: ``expected`` and the
+  commit slot move past the whole run and the run's entries clear at once.
+- The stored run behind ``expected`` is found in two register stages after
+  each change of the scoreboard, so the wide search stays off the ack path.
+  The first stage finds the first free position after ``expected`` with a
+  tree search on the scoreboard as it stands. The second registers the
+  run's scoreboard bits, its length, and ``expected`` and the commit slot
+  past it. Good packet ends are at least three cycles apart, and the next
+  one comes at least three cycles after a sync word or a flush, so both
+  stages are current when a trailer is judged.
+- A packet whose scoreboard entry is set is a duplicate at any offset below
+  ``WINDOW``, also after the WINDOW register has been lowered under the
+  offset of a packet that is still stored.
 - Packets are numbered by slot, a count that advances by one per committed
-  packet and never jumps. A sequence maps to its slot through an offset that
-  a sync moves. The descriptor (start word, length, hop, type) is written at
-  its slot address in ``u_desc``.
+  packet. A sequence maps to its slot through an offset that a sync moves.
+  The descriptor (start word, length, hop, type) is written at its slot
+  address in ``u_desc``.
 - A packet is accepted only while its slot is below the synchronized release
   slot plus 256, so a descriptor is never overwritten before it is released.
 - Ring space is reserved at the header from its length. The storage rule
@@ -178,8 +190,9 @@ Receiver
 - A storage-order list of ``WINDOW`` entries, in flops, lets the receiver
   reclaim ring space in storage order, skipping released and dropped packets.
 - The commit slot crosses to ``tx_clk`` as a Gray count once the descriptor
-  and the words are written. The release slot comes back the same way after
-  a packet's last read.
+  and the words are written. After a filled gap the Gray count follows the
+  commit slot one step a cycle. The release slot comes back the same way
+  after a packet's last read.
 
 Pause levels
 ~~~~~~~~~~~~
@@ -404,9 +417,11 @@ clock gates).
 The rx gate opens on the first non-idle word in the input register. It stays
 open while pause is asserted, while any backchannel word is owed, during the
 sync-request loop and for a few cycles after the synchronized release slot
-moves, so that pause can fall while the upstream sends only idle words. The
-last ``up_bc`` word before the gate closes is a word of kind none with the
-current pause, because ``up_bc`` holds its value while the gate is closed.
+moves, so that pause can fall while the upstream sends only idle words. It
+also opens while the receive configuration copy is acknowledged, so that
+pause follows new levels on an idle link. The last ``up_bc`` word before the
+gate closes is a word of kind none with the current pause, because ``up_bc``
+holds its value while the gate is closed.
 
 At least 90% of all flops sit behind a functional clock gate. The
 controllers' own pulse gates do not count. The always-on flops are the
@@ -2125,24 +2140,33 @@ its ports.
      - Single packets without contention. Prints
        ``FIGURE ack_turnaround_cycles`` and ``FIGURE resend_start_cycles``,
        the worst seen. Then a packet lost at the last slot below a multiple
-       of 256 and stored behind 35 later packets. Then naks during new
-       packets, with HOLDOFF at 0, TIMEOUT at 0xFFFF and no acks from the
-       downstream: a nak of one of 8 to 40 outstanding one-word packets from
-       20 cycles before a 32-word packet's trailer to 3 cycles after it, two
-       naks during one packet, a nak during the packet's own resend, and naks
-       at each cycle of a stream of one-word packets. A nak 5 or more cycles
-       before the trailer must be resent 4 cycles after it, and a later one
-       8 cycles after the nak.
+       of 256 and stored behind 35 later packets. Then runs of 4 to 40
+       stored packets of 1 to 3 words behind a gap that fills after an idle
+       spell, alone and with a packet right behind: the first ack after the
+       trailer that fills the gap carries the end of the run, and the
+       packet behind is acknowledged, each within 6 cycles. Then naks during
+       new packets, with HOLDOFF at 0, TIMEOUT at 0xFFFF and no acks from
+       the downstream: a nak of one of 8 to 40 outstanding one-word packets
+       from 20 cycles before a 32-word packet's trailer to 3 cycles after it,
+       two naks during one packet, a nak during the packet's own resend, and
+       naks at each cycle of a stream of one-word packets. A nak 5 or more
+       cycles before the trailer must be resent 4 cycles after it, and a
+       later one 8 cycles after the nak.
    * - errors
      - Bad CRC, lost and duplicated packets, corrupted and lost backchannel
        words, timeouts, resends per loss counted, a nak at every cycle of a
        packet's last five words, a lost nak'd resend that times out while new
-       packets leave back to back
+       packets leave back to back, and a packet stored at d = 4 sent again
+       after WINDOW is lowered to 1, which must count as a duplicate and be
+       acknowledged
    * - pause
      - AXI back-pressure that raises pause and releases it, back-to-back
        1-word packets held by back-pressure and then a burst loss, a lost head
        packet with its naks above high water, and the burst loss of packets
-       0 to 7 with 8 to 14 stored
+       0 to 7 with 8 to 14 stored. Then each pause level lowered below what
+       the ring holds while committed packets wait behind downstream pause
+       and ``up_word`` is idle: pause on ``up_bc`` within 60 ``hclk``
+       cycles of the write, and off again when the level goes back up
    * - sync
      - Upstream sync in mid-traffic with committed and out-of-order packets
        present, a lost sync word after a sender reset, repeated sync requests

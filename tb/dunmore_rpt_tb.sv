@@ -221,10 +221,18 @@ module dunmore_rpt_tb;
   longint dup_from = 0;
   logic [7:0] dup_ack = '0;
   int dup_seen = 0;
+  int dup_latency = 0;
+
+  // ack log
+  bit ack_log_on = 0;
+  longint ack_log_cycle[$];
+  logic [7:0] ack_log_seq[$];
+  longint moved_cycle[256];     // last cycle at the port at which expected moved to this sequence
 
   initial begin
     for (int i = 0; i < 256; i++) begin
       gap_cycle[i] = -1000;
+      moved_cycle[i] = -1000;
     end
   end
 
@@ -248,8 +256,9 @@ module dunmore_rpt_tb;
     if (value[14:13] == BC_NAK) begin
       fail($sformatf("up_bc sent a nak of %0d after a second copy of a stored packet", value[12:5]));
     end
-    if (value[14:13] == BC_ACK && value[12:5] == dup_ack && rx_cycle - dup_from + 1 <= ACK_LIMIT) begin
+    if (value[14:13] == BC_ACK && value[12:5] == dup_ack && rx_cycle - dup_from + 1 <= ACK_LIMIT && !dup_acked) begin
       dup_acked = 1;
+      dup_latency = int'(rx_cycle - dup_from) + 1;
     end
     if (rx_cycle - dup_from >= 16) begin
       dup_watch = 0;
@@ -307,6 +316,10 @@ module dunmore_rpt_tb;
           if (up_bc[14:13] != BC_NONE) begin
             up_non_none++;
           end
+          if (ack_log_on && up_bc[14:13] == BC_ACK) begin
+            ack_log_cycle.push_back(rx_cycle);
+            ack_log_seq.push_back(up_bc[12:5]);
+          end
           if (ack_waiting && up_bc[14:13] == BC_ACK && up_bc[12:5] == ack_value) begin
             ack_waiting = 0;
             if (ack_measure) begin
@@ -325,6 +338,7 @@ module dunmore_rpt_tb;
       duplicates_before = rpt_tb_ref::stored_duplicates;
       rpt_tb_ref::mirror_word(up_word);
       if (rpt_tb_ref::mirror_mode == rpt_tb_ref::MIRROR_STRICT && rpt_tb_ref::expected != expected_before) begin
+        moved_cycle[rpt_tb_ref::expected] = rx_cycle;
         ack_waiting = 1;
         ack_value = rpt_tb_ref::expected;
         ack_from = rx_cycle;
@@ -840,6 +854,106 @@ module dunmore_rpt_tb;
     $display("FIGURE resend_start_cycles %0d", resend_max);
     fill_gap_below_slot_wrap();
     check_naks_during_packets();
+    for (int trial = 0; trial < 12; trial++) begin
+      fill_stored_run(run_sizes[trial / 2], trial % 2 == 1);
+    end
+  endtask
+
+  // FILLED GAP
+  // Packets b + 1 to b + k are stored behind a lost packet b, which arrives after the link has been
+  // idle. The gap fills with the whole run at once, so the first ack after b's trailer carries b + k + 1,
+  // and a packet that follows b back to back is acknowledged as soon as any other.
+  int run_sizes[6] = '{4, 11, 22, 31, 38, 40};
+
+  // The first logged ack after a cycle at the port that carries least or a later sequence, as its
+  // latency and sequence. The latency is -1 if none came within 300 cycles of the last move.
+  function automatic void first_ack_after(longint from, logic [7:0] least, output int latency,
+                                          output logic [7:0] seq);
+    latency = -1;
+    seq = '0;
+    foreach (ack_log_cycle[i]) begin
+      if (ack_log_cycle[i] > from && seq_offset(ack_log_seq[i], least) < 128) begin
+        latency = int'(ack_log_cycle[i] - from) + 1;
+        seq = ack_log_seq[i];
+        return;
+      end
+    end
+  endfunction
+
+  task automatic fill_stored_run(int run, bit follow);
+    logic [7:0] base_seq;
+    logic [7:0] run_next;
+    logic [7:0] ack_seq;
+    int latency;
+    int waited;
+    int timeout_before;
+    longint filled_at;
+    longint followed_at;
+
+    base_seq = upstream.next;
+    run_next = base_seq + 8'(run + 1);
+    timeout_before = upstream.timeout;
+    upstream.timeout = 4000;
+    up_bc_path.drop_naks = 1;
+    up_link.late_seq[base_seq] = 1;
+    if (follow) begin
+      up_link.late_seq[run_next] = 1;
+    end
+    offer_packets(run + 1 + int'(follow), 1, 3, 0);
+    waited = 0;
+    while (rpt_tb_ref::stored_id.size() < run && waited < 2000) begin
+      rx_cycles(1);
+      waited++;
+    end
+    if (rpt_tb_ref::stored_id.size() != run) begin
+      fail($sformatf("%0d of %0d packets were stored behind a gap", rpt_tb_ref::stored_id.size(), run));
+    end
+    rx_cycles(60);
+    ack_log_cycle.delete();
+    ack_log_seq.delete();
+    ack_log_on = 1;
+    up_link.late_release = 1;
+    waited = 0;
+    while (rpt_tb_ref::expected != run_next + 8'(follow) && waited < 2000) begin
+      rx_cycles(1);
+      waited++;
+    end
+    waited = 0;
+    while ((ack_log_seq.size() == 0 || ack_log_seq[$] != run_next + 8'(follow)) && waited < 300) begin
+      rx_cycles(1);
+      waited++;
+    end
+    rx_cycles(ACK_LIMIT);
+    ack_log_on = 0;
+
+    // first ack after the gap filled
+    filled_at = moved_cycle[run_next];
+    first_ack_after(filled_at, base_seq, latency, ack_seq);
+    $display("gap below a run of %0d filled: first ack %0d cycles after the trailer, carrying %0d (run ends at %0d)",
+             run, latency, ack_seq, run_next);
+    if (latency < 0) begin
+      fail($sformatf("gap below a run of %0d filled: no ack after the trailer", run));
+    end else if (latency > ACK_LIMIT || seq_offset(ack_seq, run_next) > int'(follow)) begin
+      fail($sformatf("gap below a run of %0d filled: first ack %0d cycles after the trailer carried %0d, expected %0d within %0d cycles",
+                     run, latency, ack_seq, run_next, ACK_LIMIT));
+    end
+
+    // ack of the packet behind the run
+    if (follow) begin
+      followed_at = moved_cycle[run_next + 8'd1];
+      first_ack_after(followed_at, run_next + 8'd1, latency, ack_seq);
+      $display("packet right behind a filled run of %0d: acked %0d cycles after its trailer", run, latency);
+      if (latency < 0) begin
+        fail($sformatf("packet right behind a filled run of %0d: no ack of %0d after its trailer", run, run_next + 8'd1));
+      end else if (latency > ACK_LIMIT) begin
+        fail($sformatf("packet right behind a filled run of %0d: ack of %0d came %0d cycles after its trailer, limit %0d",
+                       run, run_next + 8'd1, latency, ACK_LIMIT));
+      end
+    end
+
+    up_bc_path.drop_naks = 0;
+    upstream.timeout = timeout_before;
+    drain(20000);
   endtask
 
   // GAP AT A SLOT WRAP
@@ -1174,6 +1288,7 @@ module dunmore_rpt_tb;
                          "a second copy of a stored packet");
     counter_delta_expect(RX_DUPLICATES, duplicates_before, rpt_tb_ref::count_min[RX_DUPLICATES] - duplicates_min,
                          "a second copy of a stored packet");
+    resend_stored_after_window_lowered();
 
     // gap filled behind a nak
     // The link holds a packet back and delivers it after the next one; with no idle words between them
@@ -1338,6 +1453,71 @@ module dunmore_rpt_tb;
     up_link.kind_error_ppm = 0;
   endtask
 
+  // STORED PACKET AFTER A LOWER WINDOW
+  // Packets b to b + 3 are lost twice and their naks are lost, so b + 4 is stored at d = 4. WINDOW is then
+  // lowered to 1, and the first timeout round brings b + 4 back alone. Its sequence is still stored, so
+  // it is a duplicate, counted and acknowledged with b, and not out of window.
+  task automatic resend_stored_after_window_lowered();
+    logic [7:0] base_seq;
+    logic [31:0] duplicates_before;
+    logic [31:0] out_of_window_before;
+    int seen_before;
+    int timeout_before;
+    int waited;
+
+    h_cycles(150);
+    counter_read(RX_DUPLICATES, duplicates_before);
+    counter_read(RX_OUT_OF_WINDOW, out_of_window_before);
+    base_seq = upstream.next;
+    for (int i = 0; i < 4; i++) begin
+      up_link.drop_seq[8'(base_seq + i)] = 2;
+    end
+    up_bc_path.drop_naks = 1;
+    timeout_before = upstream.timeout;
+    upstream.timeout = 1000;
+    offer_packets(5, 2, 6, 0);
+    waited = 0;
+    while (!rpt_tb_ref::stored_id.exists(int'(base_seq + 8'd4)) && waited < 500) begin
+      rx_cycles(1);
+      waited++;
+    end
+    if (!rpt_tb_ref::stored_id.exists(int'(base_seq + 8'd4))) begin
+      fail("no packet was stored at d = 4");
+    end
+
+    // lower WINDOW while the link is quiet
+    reg_write(REG_WINDOW, 32'd1);
+    config_settle();
+    rpt_tb_ref::rx_window = 1;
+
+    seen_before = dup_seen;
+    dup_check = 1;
+    waited = 0;
+    while (dup_seen == seen_before && waited < 2000) begin
+      rx_cycles(1);
+      waited++;
+    end
+    rx_cycles(20);
+    dup_check = 0;
+    if (dup_seen == seen_before) begin
+      fail("the stored packet did not come again after WINDOW was lowered");
+    end else if (dup_acked) begin
+      $display("stored packet %0d sent again after WINDOW was lowered to 1: ack of %0d %0d cycles after its trailer",
+               base_seq + 8'd4, dup_ack, dup_latency);
+    end
+    h_cycles(150);
+    counter_delta_expect(RX_DUPLICATES, duplicates_before, 1, "a stored packet sent again after WINDOW was lowered to 1");
+    counter_delta_expect(RX_OUT_OF_WINDOW, out_of_window_before, 0,
+                         "a stored packet sent again after WINDOW was lowered to 1");
+
+    up_bc_path.drop_naks = 0;
+    drain(20000);
+    upstream.timeout = timeout_before;
+    reg_write(REG_WINDOW, window_param);
+    config_settle();
+    rpt_tb_ref::rx_window = window_param;
+  endtask
+
   // PAUSE
   task automatic wait_pause(string what);
     int waited;
@@ -1446,6 +1626,68 @@ module dunmore_rpt_tb;
     sink.ready_ppm = 1000000;
     upstream.window = window_param;
     upstream.timeout = 500;
+    drain(30000);
+    reg_write(REG_PAUSE_WORDS, 32'h190);
+    reg_write(REG_PAUSE_PACKETS, window_param - 24);
+    config_settle();
+    lower_levels_while_idle();
+  endtask
+
+  // LEVELS LOWERED WHILE IDLE
+  // Six committed packets of 8 words wait behind downstream pause, and up_word carries idle words only.
+  // Levels of 2 packets or 8 words lie below what the ring then holds, so each must set pause on up_bc
+  // once it has loaded, and pause must fall again when the level goes back up.
+  task automatic lower_levels_while_idle();
+    logic [7:0] level_addr[2] = '{REG_PAUSE_PACKETS, REG_PAUSE_WORDS};
+    logic [31:0] level_low[2] = '{32'd2, 32'd8};
+    logic [31:0] level_high[2] = '{32'hFF, 32'h1FF};
+    realtime written_at;
+    int waited;
+
+    reg_write(REG_PAUSE_WORDS, 32'h1FF);
+    reg_write(REG_PAUSE_PACKETS, 32'hFF);
+    config_settle();
+    downstream.pause = 1;
+    tx_cycles(60);
+    offer_packets(6, 8, 8, 0);
+    waited = 0;
+    while ((rpt_tb_ref::offer_queue.size() > 0 || upstream.base != upstream.next) && waited < 3000) begin
+      rx_cycles(1);
+      waited++;
+    end
+    rx_cycles(200);
+    if (up_bc[15]) begin
+      fail("pause on up_bc before the levels were lowered");
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      reg_write(level_addr[i], level_low[i]);
+      written_at = $realtime;
+      waited = 0;
+      while (!up_bc[15] && waited < 60) begin
+        h_cycles(1);
+        waited++;
+      end
+      if (!up_bc[15]) begin
+        fail($sformatf("register 0x%02h lowered to %0d while idle: no pause on up_bc within 60 hclk cycles",
+                       level_addr[i], level_low[i]));
+      end else begin
+        $display("register 0x%02h lowered to %0d while idle: pause on up_bc %.0f ns after the write", level_addr[i],
+                 level_low[i], $realtime - written_at);
+      end
+      reg_write(level_addr[i], level_high[i]);
+      waited = 0;
+      while (up_bc[15] && waited < 60) begin
+        h_cycles(1);
+        waited++;
+      end
+      if (up_bc[15]) begin
+        fail($sformatf("register 0x%02h raised to %0d: pause stayed on up_bc", level_addr[i], level_high[i]));
+      end
+      rx_cycles(200);
+    end
+
+    downstream.pause = 0;
     drain(30000);
     reg_write(REG_PAUSE_WORDS, 32'h190);
     reg_write(REG_PAUSE_PACKETS, window_param - 24);
