@@ -10,10 +10,10 @@ reason = "request and acknowledge levels of the four-phase counter clear"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["hresetn"]
+from = ["u_regs.link_hresetn"]
 to = ["u_rx_cfg.u_clear_sync.first_stage", "u_tx_cfg.u_clear_sync.first_stage"]
 modes = ["func"]
-reason = "the clear handshake's link-side flops see hresetn through a synchronizer, so that a clear on its way to the counters is never cut by an asynchronous reset"
+reason = "the clear handshake's link-side flops see the register port's copy of hresetn through a synchronizer, so that a clear on its way to the counters is never cut by an asynchronous reset"
 
 # The release 1.4 routed layout, which the ECO edits. The new flops join leaf nets of the always-on
 # trees, so the tree gains sinks but no cell.

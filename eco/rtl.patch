@@ -1,7 +1,7 @@
 diff -ru a/rtl/dunmore_rpt.sv b/rtl/dunmore_rpt.sv
---- a/rtl/dunmore_rpt.sv	2026-12-24 04:12:35.327944276 +0000
-+++ b/rtl/dunmore_rpt.sv	2026-12-24 04:12:56.040263747 +0000
-@@ -73,6 +73,10 @@
+--- a/rtl/dunmore_rpt.sv	2026-12-25 07:30:30.141990617 +0000
++++ b/rtl/dunmore_rpt.sv	2026-12-25 07:30:30.151155209 +0000
+@@ -75,6 +75,10 @@
    logic         rx_snap_ack;
    logic [130:0] rx_snap_values;
    logic [130:0] rx_snapshot;
@@ -12,7 +12,7 @@ diff -ru a/rtl/dunmore_rpt.sv b/rtl/dunmore_rpt.sv
    logic [7:0]   rx_cfg_window;
    logic [8:0]   rx_cfg_pause_words;
    logic [7:0]   rx_cfg_pause_packets;
-@@ -98,6 +102,10 @@
+@@ -100,6 +104,10 @@
    logic         tx_snap_ack;
    logic [130:0] tx_snap_values;
    logic [130:0] tx_snapshot;
@@ -23,7 +23,7 @@ diff -ru a/rtl/dunmore_rpt.sv b/rtl/dunmore_rpt.sv
    logic [7:0]   tx_cfg_hop;
    logic [7:0]   tx_cfg_window;
    logic [15:0]  tx_cfg_timeout;
-@@ -204,7 +212,7 @@
+@@ -219,7 +227,7 @@
    rpt_root_gate u_rx_gate (
      .clk    (rx_aon_clk),
      .rst_n  (rx_rst_sync_n),
@@ -32,7 +32,7 @@ diff -ru a/rtl/dunmore_rpt.sv b/rtl/dunmore_rpt.sv
      .scan_en(scan_en),
      .gclk   (rx_gclk)
    );
-@@ -212,7 +220,7 @@
+@@ -227,7 +235,7 @@
    rpt_root_gate u_fwd_gate (
      .clk    (tx_aon_clk),
      .rst_n  (tx_rst_sync_n),
@@ -41,7 +41,7 @@ diff -ru a/rtl/dunmore_rpt.sv b/rtl/dunmore_rpt.sv
      .scan_en(scan_en),
      .gclk   (fwd_gclk)
    );
-@@ -220,7 +228,7 @@
+@@ -235,7 +243,7 @@
    rpt_root_gate u_replay_gate (
      .clk    (tx_aon_clk),
      .rst_n  (tx_rst_sync_n),
@@ -50,7 +50,7 @@ diff -ru a/rtl/dunmore_rpt.sv b/rtl/dunmore_rpt.sv
      .scan_en(scan_en),
      .gclk   (replay_gclk)
    );
-@@ -228,7 +236,7 @@
+@@ -243,7 +251,7 @@
    rpt_root_gate u_local_gate (
      .clk    (tx_aon_clk),
      .rst_n  (tx_rst_sync_n),
@@ -59,7 +59,7 @@ diff -ru a/rtl/dunmore_rpt.sv b/rtl/dunmore_rpt.sv
      .scan_en(scan_en),
      .gclk   (local_gclk)
    );
-@@ -244,6 +252,7 @@
+@@ -259,6 +267,7 @@
      .up_word          (up_word),
      .up_bc            (up_bc),
      .rx_clk_req       (rx_clk_req),
@@ -67,7 +67,7 @@ diff -ru a/rtl/dunmore_rpt.sv b/rtl/dunmore_rpt.sv
      .cfg_valid        (rx_cfg_valid),
      .cfg_window       (rx_cfg_window),
      .cfg_pause_words  (rx_cfg_pause_words),
-@@ -276,6 +285,7 @@
+@@ -292,6 +301,7 @@
      .rx_gclk        (rx_gclk),
      .rx_rst_n       (rx_rst_sync_n),
      .cnt_flushed    (cnt_flushed),
@@ -75,7 +75,7 @@ diff -ru a/rtl/dunmore_rpt.sv b/rtl/dunmore_rpt.sv
      .rx_word_wr_en  (rx_word_wr_en),
      .rx_word_wr_addr(rx_word_wr_addr),
      .rx_word_wr_data(rx_word_wr_data),
-@@ -327,6 +337,7 @@
+@@ -343,6 +353,7 @@
      .fwd_ready    (fwd_ready),
      .fwd_clk_req  (extract_fwd_clk_req),
      .local_clk_req(local_clk_req),
@@ -83,7 +83,7 @@ diff -ru a/rtl/dunmore_rpt.sv b/rtl/dunmore_rpt.sv
      .cnt_local    (cnt_local)
    );
  
-@@ -342,6 +353,7 @@
+@@ -358,6 +369,7 @@
      .fwd_ready     (fwd_ready),
      .dn_word       (dn_word),
      .fwd_clk_req   (tx_fwd_clk_req),
@@ -91,7 +91,7 @@ diff -ru a/rtl/dunmore_rpt.sv b/rtl/dunmore_rpt.sv
      .cnt_tx_packets(cnt_tx_packets),
      .tx_busy       (tx_busy),
      .tx_quiet      (tx_quiet),
-@@ -375,6 +387,7 @@
+@@ -391,6 +403,7 @@
      .cfg_holdoff        (tx_cfg_holdoff),
      .dn_bc              (dn_bc),
      .replay_clk_req     (replay_clk_req),
@@ -99,7 +99,7 @@ diff -ru a/rtl/dunmore_rpt.sv b/rtl/dunmore_rpt.sv
      .cnt_nak_resends    (cnt_nak_resends),
      .cnt_timeout_resends(cnt_timeout_resends),
      .cnt_bc_errors      (cnt_bc_errors),
-@@ -431,7 +444,11 @@
+@@ -448,7 +461,11 @@
      .tx_cfg_need(tx_cfg_need),
      .tx_snap_req(tx_snap_req),
      .tx_snap_ack(tx_snap_ack),
@@ -112,7 +112,7 @@ diff -ru a/rtl/dunmore_rpt.sv b/rtl/dunmore_rpt.sv
    );
  
    // RECEIVE CONFIGURATION AND COUNTER COPY
-@@ -462,7 +479,11 @@
+@@ -479,7 +496,11 @@
      .snap_req   (rx_snap_req),
      .snap_values(rx_snap_values),
      .snap_ack   (rx_snap_ack),
@@ -125,7 +125,7 @@ diff -ru a/rtl/dunmore_rpt.sv b/rtl/dunmore_rpt.sv
    );
  
    // TRANSMIT CONFIGURATION AND COUNTER COPY
-@@ -494,7 +515,11 @@
+@@ -511,7 +532,11 @@
      .snap_req   (tx_snap_req),
      .snap_values(tx_snap_values),
      .snap_ack   (tx_snap_ack),
@@ -139,8 +139,8 @@ diff -ru a/rtl/dunmore_rpt.sv b/rtl/dunmore_rpt.sv
  
    // SCAN
 diff -ru a/rtl/rpt_extract.sv b/rtl/rpt_extract.sv
---- a/rtl/rpt_extract.sv	2026-12-24 04:12:35.328125635 +0000
-+++ b/rtl/rpt_extract.sv	2026-12-24 04:12:40.886091189 +0000
+--- a/rtl/rpt_extract.sv	2026-12-25 07:30:30.142108502 +0000
++++ b/rtl/rpt_extract.sv	2026-12-25 07:30:30.151484668 +0000
 @@ -32,6 +32,7 @@
  
    output logic        fwd_clk_req,
@@ -159,8 +159,8 @@ diff -ru a/rtl/rpt_extract.sv b/rtl/rpt_extract.sv
        cnt_local <= cnt_local + 16'd1;
      end
 diff -ru a/rtl/rpt_link_cfg.sv b/rtl/rpt_link_cfg.sv
---- a/rtl/rpt_link_cfg.sv	2026-12-24 04:12:35.328178594 +0000
-+++ b/rtl/rpt_link_cfg.sv	2026-12-24 04:21:00.168932842 +0000
+--- a/rtl/rpt_link_cfg.sv	2026-12-25 07:30:30.142149132 +0000
++++ b/rtl/rpt_link_cfg.sv	2026-12-25 07:30:45.794594339 +0000
 @@ -22,7 +22,13 @@
    input  logic                      snap_req,
    input  logic [SNAPSHOT_WIDTH-1:0] snap_values,
@@ -175,8 +175,8 @@ diff -ru a/rtl/rpt_link_cfg.sv b/rtl/rpt_link_cfg.sv
 +  output logic                      clear_now
  );
  
-   logic handshake_rst_n;
-@@ -33,6 +39,8 @@
+   logic host_rst_n;
+@@ -34,6 +40,8 @@
    logic snap_req_sync;
    logic snap_load;
    logic snap_clk;
@@ -185,12 +185,12 @@ diff -ru a/rtl/rpt_link_cfg.sv b/rtl/rpt_link_cfg.sv
  
    // HANDSHAKE RESET
    // hresetn clears both handshakes here too, so that an acknowledge of a copy that hresetn cut
-@@ -132,4 +140,37 @@
+@@ -136,4 +144,37 @@
      snapshot <= snap_values;
    end
  
 +  // CLEAR HANDSHAKE
-+  // The clear flops are reset by the link reset alone, and hresetn reaches them through a
++  // The clear flops are reset by the link reset alone, and link_hresetn reaches them through a
 +  // synchronizer instead. An asynchronous reset could cut the clear pulse while it is on its way to
 +  // the counters and clear some of them and not others.
 +  rpt_sync #(
@@ -198,7 +198,7 @@ diff -ru a/rtl/rpt_link_cfg.sv b/rtl/rpt_link_cfg.sv
 +  ) u_clear_sync (
 +    .clk  (clk),
 +    .rst_n(rst_n),
-+    .d    ({hresetn, clear_req}),
++    .d    ({link_hresetn, clear_req}),
 +    .q    ({clear_host_live, clear_req_sync})
 +  );
 +
@@ -224,9 +224,9 @@ diff -ru a/rtl/rpt_link_cfg.sv b/rtl/rpt_link_cfg.sv
 +
  endmodule
 diff -ru a/rtl/rpt_regs.sv b/rtl/rpt_regs.sv
---- a/rtl/rpt_regs.sv	2026-12-24 04:12:35.328312505 +0000
-+++ b/rtl/rpt_regs.sv	2026-12-24 04:12:49.216749512 +0000
-@@ -34,10 +34,16 @@
+--- a/rtl/rpt_regs.sv	2026-12-25 07:30:30.142262190 +0000
++++ b/rtl/rpt_regs.sv	2026-12-25 07:30:30.151926623 +0000
+@@ -35,10 +35,16 @@
    input  logic         tx_cfg_need,
    output logic         tx_snap_req,
    input  logic         tx_snap_ack,
@@ -245,7 +245,7 @@ diff -ru a/rtl/rpt_regs.sv b/rtl/rpt_regs.sv
    localparam logic [7:0] WINDOW_MAX = 8'(WINDOW);
    localparam logic [7:0] PAUSE_PACKETS_RESET = 8'(WINDOW - 24);
    localparam logic [15:0] TIMEOUT_MIN = 16'd64;
-@@ -51,6 +57,7 @@
+@@ -52,6 +58,7 @@
    localparam logic [5:0] ADDR_PAUSE_WORDS = 6'h05;
    localparam logic [5:0] ADDR_PAUSE_PACKETS = 6'h06;
    localparam logic [5:0] ADDR_STATUS = 6'h08;
@@ -253,7 +253,7 @@ diff -ru a/rtl/rpt_regs.sv b/rtl/rpt_regs.sv
  
    logic        access;
    logic        write_phase;
-@@ -62,6 +69,7 @@
+@@ -63,6 +70,7 @@
    logic        write_pause_words;
    logic        write_pause_packets;
    logic        write_config;
@@ -261,7 +261,7 @@ diff -ru a/rtl/rpt_regs.sv b/rtl/rpt_regs.sv
    logic [7:0]  window_value;
    logic [15:0] timeout_value;
  
-@@ -99,6 +107,13 @@
+@@ -100,6 +108,13 @@
    logic        tx_copy_clk;
    logic        tx_hold_clk;
  
@@ -275,7 +275,7 @@ diff -ru a/rtl/rpt_regs.sv b/rtl/rpt_regs.sv
    logic [5:0]  status;
    logic [31:0] read_value;
    logic        unused_bus_bits;
-@@ -130,6 +145,7 @@
+@@ -142,6 +157,7 @@
    assign write_pause_packets = write_phase && (write_addr == ADDR_PAUSE_PACKETS);
    assign write_config = write_hop || write_window || write_timeout || write_holdoff
                          || write_pause_words || write_pause_packets;
@@ -283,7 +283,7 @@ diff -ru a/rtl/rpt_regs.sv b/rtl/rpt_regs.sv
  
    // write clamps
    always_comb begin
-@@ -364,6 +380,58 @@
+@@ -376,6 +392,58 @@
      end
    end
  
@@ -343,8 +343,8 @@ diff -ru a/rtl/rpt_regs.sv b/rtl/rpt_regs.sv
    assign unused_bus_bits = ^{hsize, htrans[0], haddr[1:0], hwdata[31:16]};
  
 diff -ru a/rtl/rpt_reorder.sv b/rtl/rpt_reorder.sv
---- a/rtl/rpt_reorder.sv	2026-12-24 04:12:35.328370834 +0000
-+++ b/rtl/rpt_reorder.sv	2026-12-24 04:12:40.885414642 +0000
+--- a/rtl/rpt_reorder.sv	2026-12-25 07:30:30.142304122 +0000
++++ b/rtl/rpt_reorder.sv	2026-12-25 07:30:30.152208972 +0000
 @@ -4,6 +4,7 @@
    input  logic        rx_gclk,
    input  logic        rx_rst_n,
@@ -353,7 +353,7 @@ diff -ru a/rtl/rpt_reorder.sv b/rtl/rpt_reorder.sv
    input  logic        rx_word_wr_en,
    input  logic [8:0]  rx_word_wr_addr,
    input  logic [63:0] rx_word_wr_data,
-@@ -253,6 +254,8 @@
+@@ -277,6 +278,8 @@
    always_ff @(posedge rx_gclk or negedge rx_rst_n) begin
      if (!rx_rst_n) begin
        cnt_flushed <= '0;
@@ -363,8 +363,8 @@ diff -ru a/rtl/rpt_reorder.sv b/rtl/rpt_reorder.sv
        cnt_flushed <= flushed_sum[16] ? 16'hFFFF : flushed_sum[15:0];
      end
 diff -ru a/rtl/rpt_replay.sv b/rtl/rpt_replay.sv
---- a/rtl/rpt_replay.sv	2026-12-24 04:12:35.328425757 +0000
-+++ b/rtl/rpt_replay.sv	2026-12-24 04:12:40.885676453 +0000
+--- a/rtl/rpt_replay.sv	2026-12-25 07:30:30.142349479 +0000
++++ b/rtl/rpt_replay.sv	2026-12-25 07:30:30.152522627 +0000
 @@ -17,6 +17,7 @@
    input  logic [15:0] dn_bc,
    output logic        replay_clk_req,
@@ -373,7 +373,7 @@ diff -ru a/rtl/rpt_replay.sv b/rtl/rpt_replay.sv
    output logic [15:0] cnt_nak_resends,
    output logic [15:0] cnt_timeout_resends,
    output logic [15:0] cnt_bc_errors,
-@@ -695,6 +696,13 @@
+@@ -787,6 +788,13 @@
        cnt_nak_resends <= '0;
        cnt_timeout_resends <= '0;
        cnt_bc_errors <= '0;
@@ -388,8 +388,8 @@ diff -ru a/rtl/rpt_replay.sv b/rtl/rpt_replay.sv
        cnt_sync_drops <= '0;
        cnt_sync_episodes <= '0;
 diff -ru a/rtl/rpt_rx.sv b/rtl/rpt_rx.sv
---- a/rtl/rpt_rx.sv	2026-12-24 04:12:35.328629408 +0000
-+++ b/rtl/rpt_rx.sv	2026-12-24 04:12:40.885081929 +0000
+--- a/rtl/rpt_rx.sv	2026-12-25 07:30:30.142582134 +0000
++++ b/rtl/rpt_rx.sv	2026-12-25 07:30:30.152786619 +0000
 @@ -11,6 +11,7 @@
    input  logic [65:0] up_word,
    output logic [15:0] up_bc,
@@ -398,7 +398,7 @@ diff -ru a/rtl/rpt_rx.sv b/rtl/rpt_rx.sv
    input  logic        cfg_valid,
    input  logic [7:0]  cfg_window,
    input  logic [8:0]  cfg_pause_words,
-@@ -675,6 +676,14 @@
+@@ -727,6 +728,14 @@
        cnt_packets <= '0;
        cnt_crc_errors <= '0;
        cnt_format_errors <= '0;
@@ -414,8 +414,8 @@ diff -ru a/rtl/rpt_rx.sv b/rtl/rpt_rx.sv
        cnt_out_of_window <= '0;
        cnt_no_space <= '0;
 diff -ru a/rtl/rpt_tx.sv b/rtl/rpt_tx.sv
---- a/rtl/rpt_tx.sv	2026-12-24 04:12:35.329414549 +0000
-+++ b/rtl/rpt_tx.sv	2026-12-24 04:12:40.885870846 +0000
+--- a/rtl/rpt_tx.sv	2026-12-25 07:30:30.142828810 +0000
++++ b/rtl/rpt_tx.sv	2026-12-25 07:30:30.153001367 +0000
 @@ -16,6 +16,7 @@
  
    output logic [65:0] dn_word,
