@@ -6,6 +6,7 @@
     "rtl/rpt_clock_gate.sv",
     "rtl/rpt_clock_mux.sv",
     "rtl/rpt_extract.sv",
+    "rtl/rpt_far_reset_sync.sv",
     "rtl/rpt_link_cfg.sv",
     "rtl/rpt_occ.sv",
     "rtl/rpt_regs.sv",

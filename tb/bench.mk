@@ -18,7 +18,8 @@ TB_FILES = \
   tb/rpt_tb_dn_monitor.sv \
   tb/rpt_tb_axis_sink.sv \
   tb/rpt_tb_ahb_master.sv \
-  tb/dunmore_rpt_tb.sv
+  tb/dunmore_rpt_tb.sv \
+  tb/rpt_tb_reset_monitor.sv
 
 TB_RTL = rtl/rpt_pkg.sv $(filter-out rtl/rpt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 

@@ -13,8 +13,6 @@ module dunmore_rpt_tb;
   logic tx_rst_n = 1;
   logic hresetn = 1;
   bit clocks_on = 0;
-  realtime rx_rise_ns = -1.0;   // time of the last rising edge
-  realtime tx_rise_ns = -1.0;
 
   // Half periods are rounded to whole picoseconds and complement each other, so that the period is exact.
   real high_ns = 4.166;
@@ -23,8 +21,7 @@ module dunmore_rpt_tb;
   initial begin
     wait (clocks_on);
     forever begin
-      #(low_ns) rx_rise_ns = $realtime;
-      rx_clk = 1;
+      #(low_ns) rx_clk = 1;
       #(high_ns) rx_clk = 0;
     end
   end
@@ -34,8 +31,7 @@ module dunmore_rpt_tb;
     wait (clocks_on);
     #(period_ns * 0.37);
     forever begin
-      #(low_ns) tx_rise_ns = $realtime;
-      tx_clk = 1;
+      #(low_ns) tx_clk = 1;
       #(high_ns) tx_clk = 0;
     end
   end
@@ -366,86 +362,6 @@ module dunmore_rpt_tb;
     end
   end
 
-  // RESET CROSSINGS
-  // A far-side reset or hresetn reaches the flops of a running domain only through a synchronizer, so
-  // each net below may change only in the time step of a rising edge of its own clock. The domain's own
-  // reset port may clear it at any moment, and in test mode the resets come straight from the ports.
-  localparam int CROSSING_NETS = 5;
-  localparam int EPOCH_NET = 4;
-  bit crossing_check = 0;
-  int crossing_changes[CROSSING_NETS];
-  int crossing_exposed[CROSSING_NETS];  // far-side assertions between the clock edges of a running domain
-  bit crossing_needed[CROSSING_NETS];
-  string crossing_name[CROSSING_NETS] = '{"u_reorder.rx_link_rst_n", "u_reorder.tx_link_rst_n",
-                                          "u_rx_cfg.handshake_rst_n", "u_tx_cfg.handshake_rst_n",
-                                          "u_replay.epoch_rst_n"};
-  bit crossing_on_rx[CROSSING_NETS] = '{1, 0, 1, 0, 0};
-
-  initial begin
-    for (int i = 0; i < CROSSING_NETS; i++) begin
-      crossing_changes[i] = 0;
-      crossing_exposed[i] = 0;
-      crossing_needed[i] = 0;
-    end
-  end
-
-  function automatic bit between_edges(int index);
-    if (crossing_on_rx[index]) begin
-      return rx_rst_n === 1'b1 && $realtime != rx_rise_ns;
-    end
-    return tx_rst_n === 1'b1 && $realtime != tx_rise_ns;
-  endfunction
-
-  function automatic void check_crossing(int index, logic value);
-    string domain;
-    realtime since;
-    if (!crossing_check || test_mode !== 1'b0) begin
-      return;
-    end
-    crossing_changes[index]++;
-    domain = crossing_on_rx[index] ? "rx" : "tx";
-    since = $realtime - (crossing_on_rx[index] ? rx_rise_ns : tx_rise_ns);
-    if (index == EPOCH_NET && value === 1'b0 && tx_rst_n !== 1'b0) begin
-      fail($sformatf("%s fell at %.3f ns with tx_rst_n released", crossing_name[index], $realtime));
-    end
-    if (between_edges(index)) begin
-      fail($sformatf("%s changed to %b at %.3f ns, %.3f ns after a rising edge of %s_clk, with %s_rst_n released",
-                     crossing_name[index], value, $realtime, since, domain, domain));
-    end
-  endfunction
-
-  function automatic void count_exposure(int index);
-    if (crossing_check && test_mode === 1'b0 && between_edges(index)) begin
-      crossing_exposed[index]++;
-    end
-  endfunction
-
-  always @(dut.u_reorder.rx_link_rst_n) check_crossing(0, dut.u_reorder.rx_link_rst_n);
-  always @(dut.u_reorder.tx_link_rst_n) check_crossing(1, dut.u_reorder.tx_link_rst_n);
-  always @(dut.u_rx_cfg.handshake_rst_n) check_crossing(2, dut.u_rx_cfg.handshake_rst_n);
-  always @(dut.u_tx_cfg.handshake_rst_n) check_crossing(3, dut.u_tx_cfg.handshake_rst_n);
-  always @(dut.u_replay.epoch_rst_n) check_crossing(EPOCH_NET, dut.u_replay.epoch_rst_n);
-
-  always @(negedge tx_rst_n) count_exposure(0);
-  always @(negedge rx_rst_n) count_exposure(1);
-  always @(negedge hresetn) begin
-    count_exposure(2);
-    count_exposure(3);
-    count_exposure(EPOCH_NET);
-  end
-
-  // A run that needs a net exercised fails when no far-side reset fell between that net's clock edges.
-  function automatic void check_crossings_reached();
-    for (int i = 0; i < CROSSING_NETS; i++) begin
-      $display("reset net %s: %0d changes, %0d far-side assertions between its clock edges", crossing_name[i],
-               crossing_changes[i], crossing_exposed[i]);
-      if (crossing_needed[i] && crossing_exposed[i] == 0) begin
-        fail($sformatf("no far-side reset fell between the clock edges of %s while its domain ran",
-                       crossing_name[i]));
-      end
-    end
-  endfunction
-
   // RUN CONTROL
   string test_name = "workload";
   int seed = 1;
@@ -594,7 +510,6 @@ module dunmore_rpt_tb;
     rx_rst_n = 0;
     tx_rst_n = 0;
     hresetn = 0;
-    crossing_check = 1;
     clocks_on = 1;
     #(period_ns * 6);
     @(negedge hclk);
@@ -737,7 +652,6 @@ module dunmore_rpt_tb;
     check_counters();
     check_status(32'h07);
     rpt_tb_ref::check_drained();
-    check_crossings_reached();
     if (bypass_check) begin
       check_reset_bypass();
     end
@@ -1912,9 +1826,6 @@ module dunmore_rpt_tb;
     logic [31:0] flushed_before;
 
     // far downstream hop, then the run's own delays and registers
-    crossing_needed[2] = 1;
-    crossing_needed[3] = 1;
-    crossing_needed[EPOCH_NET] = 1;
     sync_after_chip_reset();
     sync_after_hresetn();
     write_link_registers(32'h400, 32'h80);
@@ -2013,7 +1924,6 @@ module dunmore_rpt_tb;
   endtask
 
   task automatic run_rx_reset();
-    crossing_needed[1] = 1;
     sink.ready_ppm = 700000;
     offer_packets(80, 1, 32, 30);
     rx_cycles(600);
@@ -2055,7 +1965,6 @@ module dunmore_rpt_tb;
     int waited;
     int reached;
     logic [6:0] stale;
-    crossing_needed[0] = 1;
 
     // stale confirmation after tx_rst_n
     // This runs first, while the epoch is 1, where it would start again if tx_rst_n cleared it.
@@ -2171,9 +2080,6 @@ module dunmore_rpt_tb;
 
   task automatic run_h_reset();
     int episodes_before;
-    crossing_needed[2] = 1;
-    crossing_needed[3] = 1;
-    crossing_needed[EPOCH_NET] = 1;
     sink.ready_ppm = 800000;
     bypass_check = 1;
 
