@@ -54,7 +54,7 @@ signoff: gds handoff $(if $(ECO),eco1-sources)
 	exit $$status
 
 own-checks:
-	$(MAKE) trace-compare
+	$(if $(ECO),$(MAKE) trace-compare)
 	$(if $(ECO),$(MAKE) eco1-netlist-runs)
 	$(MAKE) occ-check
 	$(MAKE) occ-result

@@ -1,6 +1,6 @@
 diff -ru a/rtl/dunmore_rpt.sv b/rtl/dunmore_rpt.sv
---- a/rtl/dunmore_rpt.sv	2026-12-25 07:30:30.141990617 +0000
-+++ b/rtl/dunmore_rpt.sv	2026-12-25 07:30:30.151155209 +0000
+--- a/rtl/dunmore_rpt.sv	2026-12-25 08:22:37.054486797 +0000
++++ b/rtl/dunmore_rpt.sv	2026-12-25 08:22:37.062668536 +0000
 @@ -75,6 +75,10 @@
    logic         rx_snap_ack;
    logic [130:0] rx_snap_values;
@@ -139,8 +139,8 @@ diff -ru a/rtl/dunmore_rpt.sv b/rtl/dunmore_rpt.sv
  
    // SCAN
 diff -ru a/rtl/rpt_extract.sv b/rtl/rpt_extract.sv
---- a/rtl/rpt_extract.sv	2026-12-25 07:30:30.142108502 +0000
-+++ b/rtl/rpt_extract.sv	2026-12-25 07:30:30.151484668 +0000
+--- a/rtl/rpt_extract.sv	2026-12-25 08:22:37.054603069 +0000
++++ b/rtl/rpt_extract.sv	2026-12-25 08:22:37.062994540 +0000
 @@ -32,6 +32,7 @@
  
    output logic        fwd_clk_req,
@@ -159,8 +159,8 @@ diff -ru a/rtl/rpt_extract.sv b/rtl/rpt_extract.sv
        cnt_local <= cnt_local + 16'd1;
      end
 diff -ru a/rtl/rpt_link_cfg.sv b/rtl/rpt_link_cfg.sv
---- a/rtl/rpt_link_cfg.sv	2026-12-25 07:30:30.142149132 +0000
-+++ b/rtl/rpt_link_cfg.sv	2026-12-25 07:30:45.794594339 +0000
+--- a/rtl/rpt_link_cfg.sv	2026-12-25 08:22:37.054640665 +0000
++++ b/rtl/rpt_link_cfg.sv	2026-12-25 08:22:37.063212944 +0000
 @@ -22,7 +22,13 @@
    input  logic                      snap_req,
    input  logic [SNAPSHOT_WIDTH-1:0] snap_values,
@@ -224,8 +224,8 @@ diff -ru a/rtl/rpt_link_cfg.sv b/rtl/rpt_link_cfg.sv
 +
  endmodule
 diff -ru a/rtl/rpt_regs.sv b/rtl/rpt_regs.sv
---- a/rtl/rpt_regs.sv	2026-12-25 07:30:30.142262190 +0000
-+++ b/rtl/rpt_regs.sv	2026-12-25 07:30:30.151926623 +0000
+--- a/rtl/rpt_regs.sv	2026-12-25 08:22:37.054739391 +0000
++++ b/rtl/rpt_regs.sv	2026-12-25 08:22:37.063434753 +0000
 @@ -35,10 +35,16 @@
    input  logic         tx_cfg_need,
    output logic         tx_snap_req,
@@ -343,8 +343,8 @@ diff -ru a/rtl/rpt_regs.sv b/rtl/rpt_regs.sv
    assign unused_bus_bits = ^{hsize, htrans[0], haddr[1:0], hwdata[31:16]};
  
 diff -ru a/rtl/rpt_reorder.sv b/rtl/rpt_reorder.sv
---- a/rtl/rpt_reorder.sv	2026-12-25 07:30:30.142304122 +0000
-+++ b/rtl/rpt_reorder.sv	2026-12-25 07:30:30.152208972 +0000
+--- a/rtl/rpt_reorder.sv	2026-12-25 08:22:37.054777588 +0000
++++ b/rtl/rpt_reorder.sv	2026-12-25 08:22:37.063703381 +0000
 @@ -4,6 +4,7 @@
    input  logic        rx_gclk,
    input  logic        rx_rst_n,
@@ -363,8 +363,8 @@ diff -ru a/rtl/rpt_reorder.sv b/rtl/rpt_reorder.sv
        cnt_flushed <= flushed_sum[16] ? 16'hFFFF : flushed_sum[15:0];
      end
 diff -ru a/rtl/rpt_replay.sv b/rtl/rpt_replay.sv
---- a/rtl/rpt_replay.sv	2026-12-25 07:30:30.142349479 +0000
-+++ b/rtl/rpt_replay.sv	2026-12-25 07:30:30.152522627 +0000
+--- a/rtl/rpt_replay.sv	2026-12-25 08:22:37.054819390 +0000
++++ b/rtl/rpt_replay.sv	2026-12-25 08:22:37.063963457 +0000
 @@ -17,6 +17,7 @@
    input  logic [15:0] dn_bc,
    output logic        replay_clk_req,
@@ -388,8 +388,8 @@ diff -ru a/rtl/rpt_replay.sv b/rtl/rpt_replay.sv
        cnt_sync_drops <= '0;
        cnt_sync_episodes <= '0;
 diff -ru a/rtl/rpt_rx.sv b/rtl/rpt_rx.sv
---- a/rtl/rpt_rx.sv	2026-12-25 07:30:30.142582134 +0000
-+++ b/rtl/rpt_rx.sv	2026-12-25 07:30:30.152786619 +0000
+--- a/rtl/rpt_rx.sv	2026-12-25 08:22:37.054924766 +0000
++++ b/rtl/rpt_rx.sv	2026-12-25 08:22:37.064240938 +0000
 @@ -11,6 +11,7 @@
    input  logic [65:0] up_word,
    output logic [15:0] up_bc,
@@ -414,8 +414,8 @@ diff -ru a/rtl/rpt_rx.sv b/rtl/rpt_rx.sv
        cnt_out_of_window <= '0;
        cnt_no_space <= '0;
 diff -ru a/rtl/rpt_tx.sv b/rtl/rpt_tx.sv
---- a/rtl/rpt_tx.sv	2026-12-25 07:30:30.142828810 +0000
-+++ b/rtl/rpt_tx.sv	2026-12-25 07:30:30.153001367 +0000
+--- a/rtl/rpt_tx.sv	2026-12-25 08:22:37.055197360 +0000
++++ b/rtl/rpt_tx.sv	2026-12-25 08:22:37.064492331 +0000
 @@ -16,6 +16,7 @@
  
    output logic [65:0] dn_word,

@@ -1,7 +1,7 @@
 diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
---- a/tb/dunmore_rpt_tb.sv	2026-12-25 07:30:30.142986704 +0000
-+++ b/tb/dunmore_rpt_tb.sv	2026-12-25 07:30:30.157524037 +0000
-@@ -616,13 +616,11 @@
+--- a/tb/dunmore_rpt_tb.sv	2026-12-25 08:22:37.055338139 +0000
++++ b/tb/dunmore_rpt_tb.sv	2026-12-25 08:22:37.067295749 +0000
+@@ -531,13 +531,11 @@
      set_link_hop(8'h05);
    endtask
  
@@ -20,7 +20,7 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
      for (int i = 0; i < TX_PACKETS; i++) begin
        low[i] = rpt_tb_ref::count_min[i];
        high[i] = rpt_tb_ref::count_max[i];
-@@ -643,12 +641,109 @@
+@@ -558,12 +556,109 @@
      high[TX_SYNC_DROPS] = monitor.sync_drops_max;
      low[TX_SYNC_EPISODES] = monitor.episodes;
      high[TX_SYNC_EPISODES] = monitor.episodes;
@@ -133,7 +133,7 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
        end
        if (i == TX_NAK_RESENDS || i == TX_TIMEOUT_RESENDS) begin
          resend_total += int'(value);
-@@ -2263,8 +2358,12 @@
+@@ -2169,8 +2264,12 @@
      expect_after_write(REG_STATUS, 32'hFFFF_FFFF, held_value);
  
      // unmapped addresses
@@ -146,7 +146,7 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
      end
  
      // fields and clamps
-@@ -2479,6 +2578,850 @@
+@@ -2385,6 +2484,850 @@
      dn_bc_path.loss_ppm = 0;
    endtask
  
@@ -997,7 +997,7 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
    initial begin
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
-@@ -2500,6 +3443,12 @@
+@@ -2406,6 +3349,12 @@
      sink.random_state = random_seed(seed, 25);
      rpt_tb_ref::ack_path_ns = (up_bc_path.delay + 2) * period_ns;
      watchdog_ns = 400000.0;
@@ -1010,7 +1010,7 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
      if (test_name == "sync") begin
        dn_link.delay = FAR_HOP_DELAY;
        dn_bc_path.delay = FAR_HOP_DELAY;
-@@ -2515,7 +3464,10 @@
+@@ -2421,7 +3370,10 @@
        "rx_reset": run_rx_reset();
        "tx_reset": run_tx_reset();
        "h_reset": run_h_reset();
@@ -1023,8 +1023,8 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
        "random": run_random();
        default: fail($sformatf("unknown run %s", test_name));
 diff -ru a/tb/rpt_tb_pkg.sv b/tb/rpt_tb_pkg.sv
---- a/tb/rpt_tb_pkg.sv	2026-12-25 07:30:30.143225999 +0000
-+++ b/tb/rpt_tb_pkg.sv	2026-12-25 07:30:30.158812937 +0000
+--- a/tb/rpt_tb_pkg.sv	2026-12-25 08:22:37.055557555 +0000
++++ b/tb/rpt_tb_pkg.sv	2026-12-25 08:22:37.068383342 +0000
 @@ -29,6 +29,7 @@
    localparam logic [7:0] REG_PAUSE_WORDS = 8'h14;
    localparam logic [7:0] REG_PAUSE_PACKETS = 8'h18;

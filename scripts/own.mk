@@ -185,7 +185,8 @@ congestion-picture:
 # PORT TRACES
 # Every testbench run at seed 1 and at each grade's period, on the RTL of a reference commit and on
 # TRACE_RTL, must leave the same changes at the block's ports. Both periods run in one call whatever
-# GRADE is. Release 1.3 was built from e823bfc.
+# GRADE is. Release 1.3 was built from e823bfc. Release 1.6 repairs faults that the ports show, so the
+# grades' RTL has no earlier reference with the same port behaviour, and only an ECO is compared.
 TRACE_REFERENCE ?= e823bfc
 TRACE_RTL ?= $(CHECK_PROJECT)/rtl
 TRACE_BUILD ?= $(CONFIG_BUILD)/trace
@@ -194,13 +195,13 @@ TRACE_PERIODS := $(shell sed -n 's/^set link_grade_periods {\(.*\)}$$/\1/p' $(CH
                    xargs -n 2 | awk '{ print $$2 }')
 TRACE_SOURCES = $(abspath $(TB_SRAM_MODELS) $(TB_CELL_MODELS) $(TB_FILES))
 
-# An ECO's patched RTL, run with the patched bench, is held to release 1.4's RTL, run with the
-# released bench, in the runs that never write COUNTER_CLEAR, and the ID value is the one difference
-# accepted. The ahb run writes every unmapped address of release 1.4 with all ones, 0x24 among them,
-# which clears both counter groups of the ECO design, so its counter reads differ from there on by
-# design and it is left out.
+# An ECO's patched RTL, run with the patched bench, is held to the grades' RTL of the same commit, run
+# with the unpatched bench, in the runs that never write COUNTER_CLEAR, and the ID value is the one
+# difference accepted. The ahb run writes every unmapped address of the grades with all ones, 0x24
+# among them, which clears both counter groups of the ECO design, so its counter reads differ from
+# there on by design and it is left out.
 ifneq ($(ECO),)
-TRACE_REFERENCE := e0a3f69
+TRACE_REFERENCE := HEAD
 TRACE_RTL := $(CONFIG_BUILD)/src/rtl
 TRACE_RUNS := $(filter-out ahb,$(TB_RUNS))
 TRACE_REFERENCE_SOURCES = $(TRACE_SOURCES)
@@ -221,8 +222,8 @@ ifneq ($(ECO),)
 	bash $(CHECK_SCRIPTS)/trace_compare.sh --reference $(TRACE_REFERENCE) --rtl $(TRACE_RTL) --out $(TRACE_BUILD) \
 	    --periods "$(TRACE_PERIODS)" --runs "$(TRACE_RUNS)" --jobs 8 $(TRACE_ECO_ARGS) -- $(TRACE_CANDIDATE_SOURCES)
 else
-	bash $(CHECK_SCRIPTS)/trace_compare.sh --reference $(TRACE_REFERENCE) --rtl $(TRACE_RTL) --out $(TRACE_BUILD) \
-	    --periods "$(TRACE_PERIODS)" --runs "$(TRACE_RUNS)" --jobs 8 -- $(TRACE_SOURCES)
+	@echo "TRACE FAIL: the grades' RTL has no reference with equal port behaviour since release 1.6; run it with ECO=eco1"
+	@exit 1
 endif
 
 # The two traces differ in one change of dn_bc, which must be the difference reported.
