@@ -1755,19 +1755,19 @@ ECO 1
 The sixteen counters are cleared only by their link domain's reset, which
 also drops every stored packet, and a counter that has reached 0xFFFF stays
 there. ECO 1 adds the write-only register COUNTER_CLEAR (0x24) to the 120 MHz
-grade, as a late change to its release 1.4 routed database rather than a new
-layout. Its behaviour at the register port is in *Dunmore-RPT interface*,
-section Counter clear. The ID register reads 0x52505402. With COUNTER_CLEAR
-never written, every port behaves as in release 1.4. The 135 MHz grade and the
-compact derivative keep release 1.4's function.
+grade, as a late change to its routed database rather than a new layout.
+Its behaviour at the register port is in *Dunmore-RPT interface*, section
+Counter clear. The ID register reads 0x52505402. With COUNTER_CLEAR never
+written, every port behaves as in the 120 MHz grade. The 135 MHz grade and
+the compact derivative have no counter clear.
 
-``rtl/`` and ``tb/`` stay as released, so that make still rebuilds release
-1.4's database. The RTL change and the testbench change are patches in
+``rtl/`` and ``tb/`` hold the grades' design, so that make still rebuilds the
+120 MHz grade's database. The RTL change and the testbench change are patches in
 ``eco/`` (``rtl.patch``, ``tb.patch``) that make applies to copies in
 ``build/eco1/src``. The ECO is a script on the final routed database of the
 120 MHz grade (the second round of the timing ECO), and it has its own
 sign-off configuration, ``dunmore_rpt_eco1``, with the 120 MHz grade's limits.
-Release 1.4 has no spare cells, so every new cell goes into free sites and
+The layout has no spare cells, so every new cell goes into free sites and
 the ECO may touch every routing layer from Metal1 to Metal5.
 
 Registers and crossing
@@ -1782,8 +1782,9 @@ link domain, built like the configuration copy:
   synchronized acknowledge arrives. A write while a clear is on its way leaves
   the flag set, and it starts the next handshake once the acknowledge has
   fallen.
-- In the link domain's always-on clock, ``clear_req`` and ``hresetn`` pass a
-  two-flop synchronizer (``rpt_sync``, two bits). ``clear_ack`` follows the
+- In the link domain's always-on clock, ``clear_req`` and ``link_hresetn``
+  (the register port's flop that ``hresetn`` clears) pass a two-flop
+  synchronizer (``rpt_sync``, two bits). ``clear_ack`` follows the
   synchronized request one cycle later while the synchronized ``hresetn`` is
   high. The cycle in which the synchronized request is high, the acknowledge
   still low and the synchronized ``hresetn`` high asks the root gates to open,
@@ -1800,8 +1801,7 @@ gates (``cnt_tx_packets`` on ``u_fwd_gate``, ``cnt_local`` on
 transmit clear opens all three. The link-side flops are reset by the
 link reset alone. ``hresetn`` reaches them only through the synchronizer, so
 it clears the acknowledge and blocks a new clear on clock edges. An
-asynchronous reset there (as the other handshakes of ``rpt_link_cfg`` have)
-could cut ``clear_now`` while it travels to 128 gates, and clear some counters
+asynchronous reset there could cut ``clear_now`` while it travels to 128 gates, and clear some counters
 or bits and not others. ``hresetn`` is low for at least one ``hclk`` cycle,
 more than two link cycles, so the synchronizer always sees it, and an
 acknowledge of a clear that ``hresetn`` cut short is cleared before a new
@@ -1822,7 +1822,7 @@ them sees edges whenever another one keeps that gate open while it is idle.
 The receive side and the replay unit have gates of their own, and for them
 the testbench's clear of an idle link is the check.
 
-The new crossings (``clear_req`` and ``hresetn`` to each link domain,
+The new crossings (``clear_req`` and ``link_hresetn`` to each link domain,
 ``clear_ack`` back) are level signals through ``rpt_sync`` and are listed in
 the sign-off configuration with the synchronizer scheme. The constraints
 bound every path between ``hclk`` and the link clocks to one link period with
