@@ -460,8 +460,6 @@ link clock cycles. They set three limits:
 - Timeout. TIMEOUT must exceed HOLDOFF, so that no packet is resent before
   its ack can arrive. The reset value is 1,024 cycles.
 
-Until a run measures the pause loop these limits are planning figures.
-
 The limits are counted in cycles, so a delay that is fixed in time takes more
 of them in the 135 MHz grade. In time they are:
 

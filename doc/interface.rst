@@ -318,9 +318,17 @@ Receiver (``up_word``, ``up_bc``)
   still hold 33 words for each sequence that is missing below the highest
   stored one, and the free storage entries one for each. It is also stored
   only while its slot is below the released slot plus 256. Otherwise it is
-  dropped and counted as no space, and no ack or nak is owed for it.
+  dropped and counted as no space, and no ack or nak is owed for it. The
+  transmit side takes a packet's words and storage entry out of the ring at
+  most 13 words before the packet's last word leaves on ``dn_word``, or 269
+  beats before it leaves on ``m_axis_tdata``.
 - Pause is set on every backchannel word while the ring holds more words than
-  PAUSE_WORDS or more stored packets than PAUSE_PACKETS.
+  PAUSE_WORDS or more stored packets than PAUSE_PACKETS. Space that the
+  transmit side releases, or that a sync word drops, counts again for pause
+  and the storage rule in storage order, one packet every second ``rx_clk``
+  cycle, starting at most 3 ``rx_clk`` cycles after the packet's last word is
+  at ``dn_word`` or ``m_axis_tdata``, or 6 cycles after the sync word is at
+  ``up_word``.
 - Each cycle the receiver sends one backchannel word. A sync request or
   confirmation goes first, then a nak, then an ack, else a word of kind none.
   Owed acks merge, so one ack carries the latest ``expected``.
@@ -582,10 +590,13 @@ No port accepts a transfer while the logic behind it is in reset.
        ``m_axis_tvalid`` falls, ``dn_word`` sends idle words, then after the
        configuration has loaded a sync episode starts. The receive side
        empties the reorder buffer, and packets committed but not yet sent are
-       lost and counted as flushed.
+       lost and counted as flushed. While ``tx_rst_n`` is asserted, and for
+       at most 8 ``rx_clk`` cycles after its release until both sides of the
+       reorder buffer are clear, ``up_word`` takes no packet. Such a packet is
+       dropped and counted as no space.
    * - ``hresetn``
      - Registers return to their reset values. The sync epoch and a running
-       episode are not affected. The link domains keep their configuration until the next
-       register write. Counters and STATUS read
+       episode are not affected. The link domains keep their configuration
+       until the next register write. Counters and STATUS read
        as their last copy once the next copy has arrived. The first transfer
        after ``hresetn`` rises completes normally.
