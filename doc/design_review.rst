@@ -15,7 +15,8 @@ release 1.4, a change of the clock structure for power, were reviewed in the
 same way before the RTL changed (K1 to K7). The plan of ECO 1, a counter clear
 added to the 120 MHz grade's routed layout for release 1.5, was reviewed the same
 way before the RTL patch was written (M1 to M12). Release 1.5 was read again
-for release 1.5.1 (N1 to N4). The counter clear cases of release 1.5's run
+for release 1.5.1 (N1 to N4). Release 1.5.1's receive, replay and reset logic
+was read again for release 1.6 (A1 to A7). The counter clear cases of release 1.5's run
 counter_clear now stand in the ECO 1 bench's run ahb. Each fix is now in the
 specification, in the integration notes or in *Dunmore-RPT interface*.
 
@@ -596,3 +597,66 @@ that covers the case. Results are kept in ``runs/``.
        leaves full too early; counted once, idle power is 3.618 mW, 0.140 mW
        above release 1.4.
      - ``make power-ratio`` on the ECO layout; ``runs/eco1.rst``
+   * - A1
+     - ``hresetn``, with or without ``tx_rst_n``, cleared the sync epoch, so
+       the next episode carried epoch 1 again, and a confirmation of an
+       earlier episode still on a long backchannel ended it. With its first
+       sync word lost, the sender numbered from 0 against a receiver that
+       still expected 3, and three packets were acknowledged and never
+       delivered.
+     - serious
+     - The epoch clears only while all three resets are asserted, when the
+       replay unit is itself in reset. Any one or two resets keep it.
+     - run sync (a downstream hop 400 cycles away, ``hresetn`` with and
+       without ``tx_rst_n``, first sync word corrupted); the reset monitor
+   * - A2
+     - A link reset cleared the other link domain's ready flag and pointer
+       copies asynchronously, so ``rx_ring_run``, ``tx_run`` and
+       ``fetch_enable`` fell between clock edges into running logic, and
+       ``expected`` could take a mix of its old and new bits. ``hresetn``
+       did the same to the copy handshakes and the epoch.
+     - serious
+     - Far resets and ``hresetn`` reach a running domain only through
+       ``rpt_far_reset_sync``, which synchronizes both edges. Each pointer
+       copy has a third stage, which the synchronized reset clears before a
+       pointer sampled mid-jump is used.
+     - the reset monitor in every run (fails on release 1.5.1's RTL in runs
+       tx_reset, rx_reset, h_reset and sync); crossings check
+   * - A3
+     - A filled gap committed its stored run one packet a cycle, so the
+       first ack carried ``b + 1`` and a packet behind a run of 22 was
+       acknowledged 25 cycles after its trailer.
+     - serious
+     - The run length beyond ``expected`` is kept in registers, and the
+       packet that fills the gap moves ``expected`` and the commit slot past
+       the whole run at once.
+     - run latency (runs of 4 to 40 packets, alone and with a packet
+       behind, each ack within 6 cycles)
+   * - A4
+     - A nak that met a packet in transmission waited for the timeout scan,
+       6 to 41 idle cycles on ``dn_word``.
+     - minor
+     - A nak that finds the transmitter busy is parked and starts as soon as
+       the packet's last word is written to the replay buffer.
+     - run latency (naks 20 cycles before to 3 after a 32-word trailer,
+       resent 4 cycles after it)
+   * - A5
+     - Pause levels lowered while the link was idle set no pause until a
+       word arrived on ``up_word``.
+     - minor
+     - The receive copy's acknowledge opens the receive root gate, so pause
+       is recomputed when the new levels load.
+     - run pause (levels lowered while idle)
+   * - A6
+     - A stored packet sent again after WINDOW was lowered below its offset
+       was counted out of window and not acknowledged.
+     - minor
+     - The stored bit is read for every offset below the WINDOW parameter.
+     - run errors (WINDOW lowered to 1 with a packet stored at offset 4)
+   * - A7
+     - ``hresetn`` was timed at 4 ns against the AHB-Lite budget of 10 ns.
+     - minor
+     - The link domains take ``hresetn`` from the register port's flop
+       ``link_hresetn``, so every functional path from the port ends in
+       ``hclk``, and the port keeps 10 ns.
+     - sdc and slack checks of every configuration

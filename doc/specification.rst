@@ -2124,6 +2124,17 @@ with their link delays and faults, an AXI4-Stream sink and an AHB-Lite
 master, and checks each packet against a reference model of the block at
 its ports.
 
+The make targets also bind a reset monitor (``tb/rpt_tb_reset_monitor.sv``)
+into the design. In every run it checks that the reset nets through which
+another domain's reset or ``hresetn`` clears a running domain
+(``rx_link_rst_n``, ``tx_link_rst_n``, each copy's ``handshake_rst_n`` and
+the epoch reset) change only in the time step of a rising edge of that
+domain's clock, and that the epoch reset falls only with ``tx_rst_n``. The
+runs sync, rx_reset, tx_reset and h_reset fail when none of their resets fell
+between such edges. Zero-delay simulation cannot show a metastable clear, so
+this is the check of the synchronized resets. The sign-off command's bench
+must not reach inside the design, so its runs leave the monitor out.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 88
@@ -2168,7 +2179,13 @@ its ports.
        and ``up_word`` is idle: pause on ``up_bc`` within 60 ``hclk``
        cycles of the write, and off again when the level goes back up
    * - sync
-     - Upstream sync in mid-traffic with committed and out-of-order packets
+     - First, on a downstream hop 400 cycles away each way with HOLDOFF 900
+       and TIMEOUT 6000: ``hresetn`` and ``tx_rst_n`` together, then
+       ``hresetn`` alone after an episode, each time with the next
+       episode's first sync word corrupted among confirmations of earlier
+       episodes. The sync word must repeat and the episode end only on a
+       confirmation of its own epoch, and every packet must arrive. Then
+       upstream sync in mid-traffic with committed and out-of-order packets
        present, a lost sync word after a sender reset, repeated sync requests
        while a sync is in flight, a bit error that turns a kind into sync
    * - rx_reset
