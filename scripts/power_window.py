@@ -44,6 +44,27 @@ def cut(source_name, target_name, start_ns, end_ns):
         tick_ns = int(match.group(1)) * NS_PER_UNIT[match.group(2)]
         start = round(start_ns / tick_ns)
         end = round(end_ns / tick_ns)
+
+        # IDENTIFIERS
+        # A code that starts with '#' is legal, but the power tool's reader takes it for a time after
+        # a vector or real value, so such codes get a new one that no variable uses.
+        codes = set()
+        for line in header:
+            words = line.split()
+            if len(words) >= 5 and words[0] == "$var":
+                codes.add(words[3])
+        renamed = {}
+        for code in sorted(code for code in codes if code.startswith("#")):
+            new_code = "!" + code[1:]
+            while new_code in codes or new_code in renamed.values():
+                new_code = "!" + new_code
+            renamed[code] = new_code
+        if renamed:
+            for index, line in enumerate(header):
+                words = line.split()
+                if len(words) >= 5 and words[0] == "$var" and words[3] in renamed:
+                    words[3] = renamed[words[3]]
+                    header[index] = " ".join(words) + "\n"
         target.writelines(header)
 
         # CHANGES
@@ -62,10 +83,26 @@ def cut(source_name, target_name, start_ns, end_ns):
                     break
                 target.write(f"#{time - first}\n")
             elif first is not None:
+                if renamed:
+                    line = rename_change(line, renamed)
                 target.write(line)
         if not closed:
             sys.exit(f"power: {source_name} ends before its window")
         target.write(f"#{end - first}\n")
+
+
+def rename_change(line, renamed):
+    """Gives a value change the new code of its variable."""
+    if line[:1] in "brBR":
+        value, _, code = line.rstrip("\n").partition(" ")
+        code = code.strip()
+        if code in renamed:
+            return f"{value} {renamed[code]}\n"
+        return line
+    code = line[1:].rstrip("\n")
+    if line[:1] in "01xzXZ" and code in renamed:
+        return f"{line[0]}{renamed[code]}\n"
+    return line
 
 
 def main():
