@@ -15,16 +15,15 @@ to = ["u_rx_cfg.u_clear_sync.first_stage", "u_tx_cfg.u_clear_sync.first_stage"]
 modes = ["func"]
 reason = "the clear handshake's link-side flops see the register port's copy of hresetn through a synchronizer, so that a clear on its way to the counters is never cut by an asynchronous reset"
 
-# The release 1.4 routed layout, which the ECO edits. The new flops join leaf nets of the always-on
+# The 120 MHz grade's routed layout, which the ECO edits. The new flops join leaf nets of the always-on
 # trees, so the tree gains sinks but no cell.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/dunmore_rpt/eco2/6_final.def"
 keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 except = ["u_regs.rx_clear_*", "u_regs.tx_clear_*", "u_regs.u_rx_clear_sync.*", "u_regs.u_tx_clear_sync.*",
-          "u_rx_cfg.u_clear_sync.*", "u_tx_cfg.u_clear_sync.*", "u_rx_cfg.clear_*", "u_tx_cfg.clear_*",
-          "eco1_clock_buffer_*"]
-reason = "ECO 1 is made on the release 1.4 layout: new cells go into free sites, and the power grid above Metal5 is not touched. The excepted names are the twenty flops of the clear handshakes, which the clock tree gains as sinks at the depth of their reference flops, and the copies of two leaf buffers whose leaves at that depth near the register port and the receive configuration copy were full; no start tree cell is moved, resized or removed"
+          "u_rx_cfg.u_clear_sync.*", "u_tx_cfg.u_clear_sync.*", "u_rx_cfg.clear_*", "u_tx_cfg.clear_*"]
+reason = "ECO 1 is made on the 120 MHz grade's routed layout: new cells go into free sites, and the power grid above Metal5 is not touched. The excepted names are the twenty flops of the clear handshakes, which the clock tree gains as sinks at the depth of their reference flops, on leaves with room; no start tree cell is moved, resized or removed"
 
 # GOALS OF THE ECO
 # Derived in the specification, section ECO 1.

@@ -354,14 +354,14 @@ set write_clear [new_net u_regs.write_counter_clear]
 new_gate sg13g2_and4_1 $port_anchor [list A $write_addr(0) B $write_addr(3) C $write_phase D $addr_zeros X $write_clear]
 
 # CLEAR HANDSHAKES
-# One per group: pending flag and request in hclk, the request's and hresetn's synchronizer, the
+# One per group: pending flag and request in hclk, the request's and link_hresetn's synchronizer, the
 # acknowledge and the clear pulse in the link domain, and the acknowledge's synchronizer in hclk.
 set new_flops {}
 foreach {group bit} {rx 0 tx 1} {
     set link_anchor [find_register u_${group}_cfg.cfg_ack]
     set link_reset [find_register u_${group}_cfg.cfg_need]
     set port_reset $port_anchor
-    set host_reset [spare_net [port_signal hresetn] 0 $link_anchor 1]
+    set host_reset [spare_net [pin_net [find_register u_regs.link_hresetn] Q] 0 $link_anchor 1]
 
     set req [new_net u_regs.${group}_clear_req]
     set pending [new_net u_regs.${group}_clear_pending]
