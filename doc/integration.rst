@@ -132,8 +132,9 @@ pins, on sign-off's extraction):
 The tables in this document give release 1.3's trees. Release 1.4 adds a
 clock gate on each entry of the block's tables and word queues, and the tree
 balances every domain with those gated leaves, so its insertion delays are
-later. At the slow corner, min / max in ns (sign-off runs S21 to S23, ``make
-clock-check`` on sign-off's extraction):
+later. Release 1.6 lays every configuration out again. At the slow corner,
+min / max in ns (sign-off runs S37, S39 and S41, ``make clock-check`` on
+sign-off's extraction):
 
 .. list-table::
    :header-rows: 1
@@ -143,28 +144,28 @@ clock-check`` on sign-off's extraction):
      - 135 MHz
      - Compact
    * - ``rx_clk``, ``func`` and ``capture``
-     - 1.668 / 1.798
-     - 1.671 / 1.786
-     - 1.880 / 2.075
+     - 1.465 / 1.577
+     - 1.491 / 1.616
+     - 1.531 / 1.659
    * - ``tx_clk``, ``func`` and ``capture``
-     - 2.098 / 2.279
-     - 1.761 / 2.242
-     - 2.015 / 2.207
+     - 2.188 / 2.414
+     - 1.679 / 2.242
+     - 2.136 / 2.356
    * - ``hclk``, ``func``
-     - 1.088 / 1.111
-     - 1.000 / 1.035
-     - 1.229 / 1.303
+     - 1.131 / 1.188
+     - 1.064 / 1.097
+     - 1.349 / 1.436
    * - ``scan_clk``, ``capture`` (``hclk`` domain)
-     - 2.449 / 2.472
-     - 2.331 / 2.366
-     - 2.476 / 2.550
+     - 2.264 / 2.321
+     - 2.367 / 2.400
+     - 2.446 / 2.534
    * - ``scan_clk``, ``shift`` (all chains)
-     - 2.413 / 2.611
-     - 1.998 / 2.479
-     - 2.360 / 2.562
+     - 2.264 / 2.547
+     - 2.040 / 2.603
+     - 2.200 / 2.540
 
-Release 1.4's workload power is 52.85 mW (120 MHz), 57.82 mW (135 MHz) and
-52.60 mW (compact), and hold at the fast corner has 94, 98 and 100 ps of
+Release 1.6's workload power is 53.22 mW (120 MHz), 58.80 mW (135 MHz) and
+52.82 mW (compact), and hold at the fast corner has 81, 99 and 101 ps of
 margin. Every figure below is release 1.3's.
 
 Every figure is within the 2.7 ns of the specification, and skew within each

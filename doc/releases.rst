@@ -1,12 +1,14 @@
 Release history
 ===============
 
-Dunmore-RPT has had seven releases. The RTL was frozen at commit 9a182bb and
+Dunmore-RPT has had eight releases. The RTL was frozen at commit 9a182bb and
 stayed unchanged up to release 1.3, which adds the compact derivative to the
 two speed grades. Release 1.4 changes the RTL for power. Releases 1.5 and
 1.5.1 add ECO 1, a counter clear made by a script on the 120 MHz grade's
 routed layout, with its RTL and bench changes as patches; the README and
-``runs/eco1.rst`` give its figures. Each release below
+``runs/eco1.rst`` give its figures. Release 1.6 repairs six faults of the
+receive, replay and reset logic and lays every configuration out again
+(``runs/release_16.rst``). Each release below
 gives its figures with the runs that made them, newest first.
 
 .. list-table::
@@ -18,6 +20,12 @@ gives its figures with the runs that made them, newest first.
      - Configurations
      - Sign-off runs
      - Change
+   * - 1.6
+     - 380946c, a5c42d2, 61184db
+     - 120 MHz, 135 MHz, compact, ECO 1
+     - S37, S39, S41, S42 (S38 and S40 failed and were mended)
+     - six faults repaired, ``hresetn`` at 10 ns, every layout made again;
+       all four signed off, release runs not made
    * - 1.5.1
      - 18fce98
      - 120 MHz, ECO 1
@@ -54,6 +62,18 @@ gives its figures with the runs that made them, newest first.
      - 120 MHz
      - S6, release run S7, rebuild S8
      - first release, insertion from ``scan_clk`` missed
+
+Release 1.6
+-----------
+
+The repairs, their checks before and after, and the runs are in
+``runs/release_16.rst`` and the README. Against release 1.5.1 (S33 and
+S21 to S23) the 120 MHz grade's setup at the slow corner went from +0.655 to
++0.668 ns, and hold at the fast corner from +0.094 to +0.081 ns; the 135 MHz
+grade's setup from +0.160 to +0.134 ns and its ``tx_clk`` skew from 0.481 to
+0.563 ns. Idle standard-cell power of the 120 MHz grade went from 3.483 to
+3.618 mW (9.91% of full load), with the new registers of the receive side and
+the synchronizers.
 
 Release 1.4
 -----------

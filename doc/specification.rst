@@ -711,7 +711,7 @@ Port timing
      - 4.2 ns
      - 4.2 ns
    * - South
-     - AHB-Lite
+     - AHB-Lite, ``hresetn``
      - ``hclk``
      - 10 ns
      - 10 ns
@@ -724,8 +724,9 @@ buffer between. Two exceptions are allowed by their protocols:
 inputs are decoded into the register port's flops (``hsel``, ``htrans`` and
 ``hready`` qualify the address phase so that an IDLE completes with zero wait
 states, ``haddr`` selects the read data, and ``hwdata`` is clamped and
-decoded into the registers that it writes). Port drivers and loads are given in the
-integration notes.
+decoded into the registers that it writes). ``hresetn`` reaches only the
+register port's flops, by recovery and removal. Port drivers and loads are
+given in the integration notes.
 
 Test pins
 ~~~~~~~~~
@@ -2021,12 +2022,14 @@ certain after the latest possible clearing edge and those possible after the
 earliest. Where the interface fixes the outcome at the ports, the table of
 runs below says which case checks it, and where it leaves it free.
 
-The other eleven runs keep release 1.4's stimulus and checks. Beside the ID
+The other eleven runs keep the grades' stimulus and checks. Beside the ID
 value, the run ahb changes in its expected counts alone, since its write to
 0x24 clears both groups in the ECO design. Every run of the patched bench
 also checks that ``dn_word`` sends only idle words from each release of
 ``tx_rst_n`` until the first sync word (*Dunmore-RPT interface*, Resets).
-This check drives nothing, so the runs' port traces stay release 1.4's. The
+This check drives nothing, so the runs' port traces stay those of the
+grades' RTL of the same commit, which ``make trace-compare ECO=eco1``
+checks. The
 run ahb further takes ``tx_rst_n`` in traffic while the downstream model,
 which is not reset, goes on sending acks and naks, HOLDOFF to the cycle and
 TIMEOUT within its bound, each after a long idle in which the replay unit's

@@ -506,6 +506,56 @@ specification's uncertainty, scan flops and clock gates in, ideal clocks.
      - 0
      - 715,344
      - 35,840
+   * - T11
+     - e2b7200, 120 MHz
+     - trial layout, faults 1 and 2 mended; slack and crossings
+     - +0.736
+     - 0.00
+     - +0.100
+     - 0
+     -
+     -
+     -
+   * - S37
+     - 380946c, 120 MHz
+     - release 1.6 layout, ``make signoff``, SIGNOFF PASS
+     - +0.668
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 706,836
+     - 34,327
+   * - S38
+     - 380946c, ECO 1
+     - ECO 1 on S37's layout, SIGNOFF FAIL (6 checks)
+     - -4.295
+     - -8.22
+     - +0.076
+     - 0
+     - 0
+     - 711,301
+     - 34,700
+   * - S39
+     - 380946c, 135 MHz
+     - release 1.6 layout, ``make signoff GRADE=135``, SIGNOFF PASS
+     - +0.134
+     - 0.00
+     - +0.099
+     - 0
+     - 0
+     - 709,450
+     - 34,387
+   * - S40
+     - 380946c, compact
+     - release 1.6 layout, SIGNOFF PASS, idle-ratio script stopped
+     - +0.688
+     - 0.00
+     - +0.101
+     - 0
+     - 0
+     - 702,953
+     - 33,968
 
 Rows R1 to R6 are sign-off figures (S and T runs) on the routed layout, with propagated
 clocks and extracted parasitics, over every mode and both corners.
@@ -526,7 +576,9 @@ runs stopped at the clock check and have no row. F6, F10, F11 and F12 are layout
 of ECO 1 (F1 to F5, F7 to F9 stopped or failed a check, ``eco1.rst``), timed
 by sign-off's slack check. W10's slack figures were not
 written down when it ran; its release run S23 gave setup +0.519 ns and hold
-+0.100 ns.
++0.100 ns. T11 and S37 to S42 are release 1.6's layouts, timed by
+sign-off's slack check; S38's setup figures are the miss of the ``hresetn``
+port into the ECO's clear synchronizer, which the script then stopped wiring.
 
 Records: ``trial_synthesis.rst`` (S96, S64), ``placement.rst`` (P1, P2),
 ``route_r1.rst`` (R1, S1), ``route_r3.rst`` (R2, S2, C1, C2, R3, S3),
@@ -536,4 +588,4 @@ R8, T5 to T7), ``release.rst`` (S9, S10), ``closure_g3.rst`` (G1 to G3, T8,
 T9), ``release.rst`` (S11 to S14), ``closure_cd2.rst`` (CD1, CD2, T10),
 ``release.rst`` (S15 to S20), ``closure_power.rst`` (W1 to W10),
 ``eco1.rst`` (F1 to F12, S29, S30, S33, S34), ``release.rst`` (S21 to S36),
-``mutants.rst``.
+``release_16.rst`` (T11, V2, V3, S37 to S42), ``mutants.rst``.

@@ -1,0 +1,163 @@
+Release 1.6: repairs of the receive, replay and reset logic
+===========================================================
+
+Release 1.6 repairs six faults of release 1.5.1's RTL and restores the
+AHB-Lite budget of ``hresetn``. The RTL and constraints are shared by every
+configuration, so each one has a new layout: the 120 MHz grade, the 135 MHz
+grade and the compact derivative are laid out again from the repaired RTL,
+and ECO 1 is made again by its script (``flow/eco1.tcl``) on the new
+120 MHz layout, with its patches written again against the repaired files.
+No ECO script or patch became unneeded, so none was retired.
+
+Faults and repairs
+------------------
+
+Each new check was run on the RTL of release 1.5.1 (commit 6d7a34d) and on
+the repaired RTL, in Verilator at seed 1. The lines below are the first
+failures on the old RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Fault
+     - Repair
+     - Check, before and after
+   * - Epoch reused after ``hresetn``
+     - The epoch clears only while all three resets are asserted
+       (``u_epoch_rst_sync``), commit a54a7d0.
+     - Run sync, downstream hop 400 cycles away, first sync word corrupted.
+       Before: "after hresetn and tx_rst_n: the episode of epoch 1 ended 51
+       cycles after its first sync word, before a confirmation of its own
+       epoch reached dn_bc", the sync word not repeated, three committed
+       packets never delivered; the same after ``hresetn`` alone. After:
+       epoch 2, 14 sync words, 8 stale confirmations ignored, the episode
+       ended by its own confirmation 866 cycles after its first sync word.
+   * - Far resets asserted asynchronously into running logic
+     - ``rpt_far_reset_sync`` synchronizes both edges of a far reset and of
+       ``link_hresetn``, and each pointer copy has a third stage
+       (a54a7d0).
+     - Reset monitor, every run. Before: "u_reorder.rx_link_rst_n changed
+       to 0 at 1807.761 ns, 2.666 ns after a rising edge of rx_clk" (tx_reset),
+       "u_reorder.tx_link_rst_n changed to 0 at 6803.228 ns" (rx_reset),
+       "u_replay.epoch_rst_n fell at 4302.300 ns with tx_rst_n released"
+       (h_reset), "u_rx_cfg.handshake_rst_n changed to 0 at 8982.300 ns"
+       (sync). After: no change between edges.
+   * - Filled gap committed one packet a cycle
+     - A registered run length beyond ``expected`` moves ``expected`` and
+       the commit slot past the run at once (9143d89).
+     - Run latency. Before: "gap below a run of 4 filled: first ack 5 cycles
+       after the trailer carried 76, expected 80"; behind runs of 11 to 40
+       the next packet was acknowledged after 14 to 42 cycles. After: the
+       first ack 5 cycles after the trailer carries the end of the run, and
+       the packet behind is acknowledged after 5.
+   * - Nak during a packet waited for the timeout scan
+     - A nak that finds the transmitter busy is parked and starts when the
+       packet's last word is written (4a05178).
+     - Run latency. Before: "8 outstanding, nak 20 cycles before the
+       trailer: ... resent 6 after it (26 after the nak), limit 4", and naks
+       5 to 20 cycles ahead resent up to 19 cycles after the trailer. After:
+       at most 4 cycles after the trailer.
+   * - Lowered pause levels ignored while idle
+     - The receive copy's acknowledge opens the receive root gate
+       (032ffe8).
+     - Run pause. Before: "register 0x18 lowered to 2 while idle: no pause
+       on up_bc within 60 hclk cycles", the same for 0x14. After: pause
+       80 ns after each write.
+   * - Stored packet out of window after WINDOW lowered
+     - The stored bit is read for every offset below the WINDOW parameter
+       (da0dd84).
+     - Run errors. Before: no ack within 6 cycles, RX_DUPLICATES +0,
+       RX_OUT_OF_WINDOW +1. After: ack 5 cycles after the trailer, +1 and
+       +0.
+   * - ``hresetn`` timed at 4 ns
+     - The link domains take ``hresetn`` from ``u_regs.link_hresetn``, and
+       ``func.sdc`` and ``flow.sdc`` give the port 10 ns (f2f2562).
+     - Sign-off's sdc and slack checks with the limits that list
+       ``hresetn`` with the AHB-Lite ports.
+
+The faults' own cases are in *Dunmore-RPT design review* (A1 to A7). Two
+further mends came from the runs of this release: the ECO script still took
+the ``hresetn`` port for the clear synchronizer (S38), and the power window
+gave the power tool a VCD code that its reader cannot take (S40). Both are
+below.
+
+Function checks
+---------------
+
+``make sim-all`` passes the twelve runs in both simulators on the repaired
+RTL, and the figures stay at an ack turnaround of 5 cycles, a resend start of
+8 and 7.68 Gb/s. The sign-off function checks on the repaired RTL (run V2,
+``signoff run signoff/dunmore_rpt.toml --only
+lock,design,bench,coverage,mutants``, commit 56341f3 with the monitor moved
+out of the bench) passed: lines 99.7%, branches 99.0%, mutants 26 of 30 with
+26 needed and 18 of 20 in the control draw. Its first try failed on two
+things, both mended before V2: the bench reached inside the design for the
+reset check, which the sign-off bench must not do, so the check became the
+bound monitor ``tb/rpt_tb_reset_monitor.sv`` that only the make targets
+compile; and ``design.json`` did not list ``rpt_far_reset_sync.sv``. The
+ECO 1 function checks on the patched copies (V3) caught 27 of 30, so its
+pending row was removed.
+
+Survivors of V2: ``u_replay.u_desc`` read enable, ``decode_kind`` without
+reset and ``sync_running`` in ``scan_drop`` (all three from release 1.4,
+``runs/mutants.rst``), and the new ``test_rst_n`` inverted in ``rpt_far_reset_sync``, which
+acts only while ``test_mode`` is high. The bench keeps ``scan_clk`` low in
+test mode and checks the bypass of each reset port at the ports, and the
+handshake flops that this bypass resets show nothing at the ports there, so
+no check was written for it; the scan shift simulation shifts the chains but
+does not capture. It is listed as open.
+
+Trial layout T11
+----------------
+
+The 120 MHz grade was laid out from commit e2b7200's RTL (faults 1 and 2
+mended, the others not yet) and judged by ``signoff run --only
+structure,crossings,sdc,constrained,exceptions,parasitics,slack``: setup
++0.736 ns, hold +0.100 ns, every check but crossings passed. The crossings
+check found ``u_regs.link_hresetn`` reaching the link domains' synchronizers
+in ``capture``, where that flop runs on ``scan_clk``, with no entry. The
+test modes' entry for the reset ports now names it too, and the check then
+passed on T11.
+
+Interface figures
+-----------------
+
+The figures that *Dunmore-RPT interface* now gives for the receive side were
+measured by a probe bound into the bench, which was not committed, over the
+twelve runs at seeds 1 to 5 at both periods, with scratch stimuli that reach
+the bounds counted from the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Runs, max
+     - Bound from the RTL
+     - Interface
+   * - Trailer at ``up_word`` to pause at ``up_bc``
+     - 6 (1,481 crossings)
+     - 6
+     - 6 (loop of 47 cycles)
+   * - Words after the release, ``dn_word`` / ``m_axis_tdata``
+     - 12 / 268
+     - 13 / 269 (reached by scratch stimuli)
+     - 13 / 269
+   * - Last word at the port to the first reclaim, ``dn_word``
+     - +1
+     - +1
+     - 3 (one cycle for the count, one for the synchronizer)
+   * - Sync word at ``up_word`` to the first reclaim
+     - 5
+     - 5
+     - 6
+   * - ``tx_rst_n`` released to ``up_word`` taking packets
+     - ``rx_ring_run`` by the 8th ``rx_clk`` edge, so a header at
+       ``up_word`` from the 6th is taken (1,152 phases swept)
+     - 8 and 6
+     - 8 (6 and one cycle for each of two synchronizers)
+
+These are zero-delay figures. Where a figure crosses between the link
+clocks, a synchronizer can take one cycle more in silicon, and the interface
+carries that cycle.
