@@ -96,7 +96,7 @@ OCC_RESULT = python3 scripts/occ_result.py --command "make occ-result$(if $(GRAD
 
 occ-result:
 	$(OCC_ENV) bash tests/occ/run.sh; status=$$?; \
-	$(OCC_RESULT) --log $(BUILD)/occ/rpt_occ.log --log-name $(patsubst $(ROOT)/%,%,$(BUILD))/occ/rpt_occ.log \
+	$(OCC_RESULT) --log $(CONFIG_BUILD)/occ/rpt_occ.log --log-name $(patsubst $(ROOT)/%,%,$(CONFIG_BUILD))/occ/rpt_occ.log \
 	    --out doc/results_clock_controller$(GRADE_SUFFIX).rst || exit 1; \
 	exit $$status
 
