@@ -25,7 +25,8 @@ gives its figures with the runs that made them, newest first.
      - 120 MHz, 135 MHz, compact, ECO 1
      - S37, S39, S41, S42 (S38 and S40 failed and were mended)
      - six faults repaired, ``hresetn`` at 10 ns, every layout made again;
-       all four signed off, release runs not made
+       three configurations signed off, ECO 1 not (idle power 3.738 mW
+       against 3.654 mW), release runs not made
    * - 1.5.1
      - 18fce98
      - 120 MHz, ECO 1

@@ -76,11 +76,12 @@ failures on the old RTL.
      - Sign-off's sdc and slack checks with the limits that list
        ``hresetn`` with the AHB-Lite ports.
 
-The faults' own cases are in *Dunmore-RPT design review* (A1 to A7). Two
+The faults' own cases are in *Dunmore-RPT design review* (A1 to A7). Three
 further mends came from the runs of this release: the ECO script still took
-the ``hresetn`` port for the clear synchronizer (S38), and the power window
-gave the power tool a VCD code that its reader cannot take (S40). Both are
-below.
+the ``hresetn`` port for the clear synchronizer (S38), the power window gave
+the power tool a VCD code that its reader cannot take (S40), and the clock
+controller's result document looked for the ECO's controller log in the
+wrong folder (S42). All three are below.
 
 Function checks
 ---------------
@@ -161,3 +162,103 @@ the bounds counted from the RTL:
 These are zero-delay figures. Where a figure crosses between the link
 clocks, a synchronizer can take one cycle more in silicon, and the interface
 carries that cycle.
+
+Sign-off runs
+-------------
+
+Each configuration was built with ``make signoff SIGNOFF_ARGS=--record``
+(with ``GRADE=135``, ``DERIVATIVE=compact`` or ``ECO=eco1``) in a clean clone
+beside the locked limits, at 8 threads. S37, S39 and S40 ran side by side,
+started a few minutes apart, then S41 and S42.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 20 56
+
+   * - Run
+     - Commit
+     - Configuration
+     - Result
+   * - S37
+     - 380946c
+     - 120 MHz
+     - SIGNOFF PASS, 29 checks passed; every own script passed
+   * - S38
+     - 380946c
+     - ECO 1, in S37's clone
+     - SIGNOFF FAIL: equiv, rtl, crossings, frozen, slack and electrical.
+       The script still wired the ``hresetn`` port's tree into
+       ``u_clear_sync.first_stage[1]``, where the patched RTL takes
+       ``link_hresetn``: two registers differed from the resynthesized
+       netlist and four from the RTL, the crossing had no entry, setup missed
+       by 4.295 ns from the port under its 10 ns budget, and one port tree
+       net reached 9 loads. No clock leaf was full on the new layout, so the
+       frozen table's ``eco1_clock_buffer_*`` matched nothing. Commit
+       61184db mends both.
+   * - S39
+     - 380946c
+     - 135 MHz
+     - SIGNOFF PASS, 29 checks passed; every own script passed
+   * - S40
+     - 380946c
+     - compact
+     - SIGNOFF PASS, 29 checks passed. The idle-ratio script stopped: the
+       simulator gave a real variable of an SRAM model the VCD code
+       ``#Q*``, and the power tool's VCD reader takes a code that starts with
+       ``#`` after a real or vector value for a time (``stoll``). The power
+       window now gives such codes a new one (commit a5c42d2), and read on
+       the same dump the activity annotated 128,921 pins.
+   * - S41
+     - a5c42d2
+     - compact
+     - SIGNOFF PASS, 29 checks passed; every own script passed; 36 minutes.
+       Its layout figures equal S40's.
+   * - S42
+     - 61184db
+     - ECO 1
+     - SIGNOFF PASS, 30 checks passed; mutants 27 of 30. The own scripts
+       stopped at the clock controller's result document, which looked for
+       the controller log in ``build/occ``, where only a 120 MHz run writes
+       it. With the Makefile mended (8fb4450), ``make own-checks ECO=eco1``
+       ran again in S42's clone on S42's layout (S42b) and every own script
+       passed. Idle standard-cell power is 3.738 mW, 10.2% of 36.600 mW,
+       within 15% but over the specification's 3.654 mW for the 120 MHz
+       grade (``signoff/pending``).
+
+Figures against release 1.5.1 (S33 for the 120 MHz grade, S22 and S23 for the
+others, whose layouts release 1.5.1 kept):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 120 MHz, S33 / S37
+     - 135 MHz, S22 / S39
+     - Compact, S23 / S41
+   * - Setup ``func``, slow
+     - +0.655 / +0.668 ns
+     - +0.160 / +0.134 ns
+     - +0.519 / +0.688 ns
+   * - Setup ``shift``, slow
+     - +3.825 / +2.159 ns
+     - +1.850 / +2.353 ns
+     - +2.290 / +3.803 ns
+   * - Hold, fast
+     - +0.094 / +0.081 ns
+     - +0.098 / +0.099 ns
+     - +0.100 / +0.101 ns
+   * - ``tx_clk`` insertion and skew, slow
+     - 2.279, 0.181 / 2.414, 0.226 ns
+     - 2.242, 0.481 / 2.242, 0.563 ns
+     - 2.207, 0.192 / 2.356, 0.220 ns
+   * - Idle / full standard-cell power
+     - 3.478 / 36.000 -> 3.618 / 36.500 mW
+     - 3.814 / 39.547 -> 3.858 / 40.700 mW
+     - 3.596 / 35.663 -> 3.508 / 36.000 mW
+   * - Cells as placed
+     - 35,467 / 34,327
+     - 35,604 / 34,387
+     - 35,328 / 33,968
+
+Not run: the release runs with ``--release``, and the strict antenna deck.

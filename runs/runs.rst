@@ -556,6 +556,26 @@ specification's uncertainty, scan flops and clock gates in, ideal clocks.
      - 0
      - 702,953
      - 33,968
+   * - S41
+     - a5c42d2, compact
+     - release 1.6 layout, ``make signoff DERIVATIVE=compact``, SIGNOFF PASS
+     - +0.688
+     - 0.00
+     - +0.101
+     - 0
+     - 0
+     - 702,953
+     - 33,968
+   * - S42
+     - 61184db, ECO 1
+     - ECO 1 on the release 1.6 layout, ``make signoff ECO=eco1``, SIGNOFF PASS
+     - +0.669
+     - 0.00
+     - +0.076
+     - 0
+     - 0
+     - 711,292
+     - 34,699
 
 Rows R1 to R6 are sign-off figures (S and T runs) on the routed layout, with propagated
 clocks and extracted parasitics, over every mode and both corners.

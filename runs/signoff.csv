@@ -50,16 +50,16 @@ dunmore_rpt_compact,wire_length_um,2.39478e+06
 dunmore_rpt_eco1,bench_ack_turnaround_cycles,5
 dunmore_rpt_eco1,bench_forward_gbps,7.6803
 dunmore_rpt_eco1,bench_resend_start_cycles,8
-dunmore_rpt_eco1,cell_area_um2,715344
+dunmore_rpt_eco1,cell_area_um2,711292
 dunmore_rpt_eco1,core_area_um2,2.80919e+06
 dunmore_rpt_eco1,die_area_um2,2.88379e+06
-dunmore_rpt_eco1,excepted_endpoints,43742
+dunmore_rpt_eco1,excepted_endpoints,44970
 dunmore_rpt_eco1,exceptions,39
-dunmore_rpt_eco1,hold_slack_ns,0.068123
+dunmore_rpt_eco1,hold_slack_ns,0.075919
 dunmore_rpt_eco1,max_delays_ns,8.333
 dunmore_rpt_eco1,period_ns,8.333
-dunmore_rpt_eco1,power_mw,52.9877
-dunmore_rpt_eco1,setup_slack_ns,0.655147
-dunmore_rpt_eco1,synth_cells,28505
-dunmore_rpt_eco1,timed_endpoints,67081
-dunmore_rpt_eco1,wire_length_um,2.63291e+06
+dunmore_rpt_eco1,power_mw,53.3429
+dunmore_rpt_eco1,setup_slack_ns,0.669461
+dunmore_rpt_eco1,synth_cells,27852
+dunmore_rpt_eco1,timed_endpoints,68807
+dunmore_rpt_eco1,wire_length_um,2.53518e+06
