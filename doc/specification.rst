@@ -2165,7 +2165,11 @@ must not reach inside the design, so its runs leave the monitor out.
        two naks during one packet, a nak during the packet's own resend, and
        naks at each cycle of a stream of one-word packets. A nak 5 or more
        cycles before the trailer must be resent 4 cycles after it, and a
-       later one 8 cycles after the nak.
+       later one 8 cycles after the nak. Then the replay ring filled with no
+       acks from the downstream: after fifteen 30-word packets (480 of its
+       512 words), a sixteenth 30-word packet, which takes the last 32 words,
+       must leave without an ack, and a 31-word packet must wait until an ack
+       of the first packet frees 32 words and leave within 200 cycles of it.
    * - errors
      - Bad CRC, lost and duplicated packets, corrupted and lost backchannel
        words, timeouts, resends per loss counted, a nak at every cycle of a

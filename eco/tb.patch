@@ -1,6 +1,6 @@
 diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
---- a/tb/dunmore_rpt_tb.sv	2026-12-25 08:22:37.055338139 +0000
-+++ b/tb/dunmore_rpt_tb.sv	2026-12-25 08:22:37.067295749 +0000
+--- a/tb/dunmore_rpt_tb.sv	2026-12-26 07:18:31.221210326 +0000
++++ b/tb/dunmore_rpt_tb.sv	2026-12-26 07:18:31.223650714 +0000
 @@ -531,13 +531,11 @@
      set_link_hop(8'h05);
    endtask
@@ -133,7 +133,7 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
        end
        if (i == TX_NAK_RESENDS || i == TX_TIMEOUT_RESENDS) begin
          resend_total += int'(value);
-@@ -2169,8 +2264,12 @@
+@@ -2264,8 +2359,12 @@
      expect_after_write(REG_STATUS, 32'hFFFF_FFFF, held_value);
  
      // unmapped addresses
@@ -146,7 +146,7 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
      end
  
      // fields and clamps
-@@ -2385,6 +2484,850 @@
+@@ -2480,6 +2579,850 @@
      dn_bc_path.loss_ppm = 0;
    endtask
  
@@ -997,7 +997,7 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
    initial begin
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
-@@ -2406,6 +3349,12 @@
+@@ -2501,6 +3444,12 @@
      sink.random_state = random_seed(seed, 25);
      rpt_tb_ref::ack_path_ns = (up_bc_path.delay + 2) * period_ns;
      watchdog_ns = 400000.0;
@@ -1010,7 +1010,7 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
      if (test_name == "sync") begin
        dn_link.delay = FAR_HOP_DELAY;
        dn_bc_path.delay = FAR_HOP_DELAY;
-@@ -2421,7 +3370,10 @@
+@@ -2516,7 +3465,10 @@
        "rx_reset": run_rx_reset();
        "tx_reset": run_tx_reset();
        "h_reset": run_h_reset();
@@ -1023,8 +1023,8 @@ diff -ru a/tb/dunmore_rpt_tb.sv b/tb/dunmore_rpt_tb.sv
        "random": run_random();
        default: fail($sformatf("unknown run %s", test_name));
 diff -ru a/tb/rpt_tb_pkg.sv b/tb/rpt_tb_pkg.sv
---- a/tb/rpt_tb_pkg.sv	2026-12-25 08:22:37.055557555 +0000
-+++ b/tb/rpt_tb_pkg.sv	2026-12-25 08:22:37.068383342 +0000
+--- a/tb/rpt_tb_pkg.sv	2026-12-26 07:18:31.221389596 +0000
++++ b/tb/rpt_tb_pkg.sv	2026-12-26 07:18:31.223801081 +0000
 @@ -29,6 +29,7 @@
    localparam logic [7:0] REG_PAUSE_WORDS = 8'h14;
    localparam logic [7:0] REG_PAUSE_PACKETS = 8'h18;

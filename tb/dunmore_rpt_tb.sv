@@ -768,6 +768,7 @@ module dunmore_rpt_tb;
     $display("FIGURE resend_start_cycles %0d", resend_max);
     fill_gap_below_slot_wrap();
     check_naks_during_packets();
+    check_replay_ring_fill();
     for (int trial = 0; trial < 12; trial++) begin
       fill_stored_run(run_sizes[trial / 2], trial % 2 == 1);
     end
@@ -1142,6 +1143,100 @@ module dunmore_rpt_tb;
     config_settle();
     monitor.timeout = int'(timeout_before);
     monitor.holdoff = int'(holdoff_before);
+  endtask
+
+  // REPLAY RING FILL
+  // A new packet of length L takes L + 2 words of the 512-word replay ring. With the downstream silent,
+  // fifteen 30-word packets leave 32 words free. A sixteenth 30-word packet takes exactly those 32 and
+  // must leave without an ack; a 31-word packet must not leave until an ack of the first packet frees
+  // 32 words.
+  localparam int RING_FILL_PACKETS = 15;
+  localparam int RING_FILL_LENGTH = 30;
+  localparam int RING_FILL_QUIET = 400;
+  localparam int RING_ACK_WAIT = 200;
+
+  // Returns how many of the sixteen packets left while no ack came, and the cycles from the ack of the
+  // first packet to the last header at dn_word (-1 if none came, or no ack was needed).
+  task automatic ring_fill(int last_length, output int left_silent, output int after_ack);
+    logic [7:0] first;
+    int packets_before;
+    int waited;
+    int quiet;
+
+    @(negedge tx_clk);
+    bc_force_word <= bc_make(1'b0, BC_NONE, 8'h00);
+    bc_force <= 1;
+    first = monitor.next;
+    packets_before = monitor.new_packets;
+    offer_packets(RING_FILL_PACKETS, RING_FILL_LENGTH, RING_FILL_LENGTH, 0);
+    offer_packets(1, last_length, last_length, 0);
+
+    // all sixteen, or fifteen followed by RING_FILL_QUIET idle words
+    waited = 0;
+    quiet = 0;
+    while (monitor.new_packets - packets_before <= RING_FILL_PACKETS && waited < 4000
+           && !(monitor.new_packets - packets_before == RING_FILL_PACKETS && quiet >= RING_FILL_QUIET)) begin
+      tx_cycles(1);
+      waited++;
+      quiet = (dn_word[65:64] == KIND_IDLE) ? quiet + 1 : 0;
+    end
+    left_silent = monitor.new_packets - packets_before;
+
+    after_ack = -1;
+    if (left_silent == RING_FILL_PACKETS) begin
+      @(negedge tx_clk);
+      bc_force_word <= bc_make(1'b0, BC_ACK, first + 8'd1);
+      @(negedge tx_clk);
+      bc_force_word <= bc_make(1'b0, BC_NONE, 8'h00);
+      waited = 0;
+      while (monitor.new_packets - packets_before == RING_FILL_PACKETS && waited < RING_ACK_WAIT) begin
+        tx_cycles(1);
+        waited++;
+      end
+      if (monitor.new_packets - packets_before == RING_FILL_PACKETS + 1) begin
+        after_ack = waited + 1;
+      end
+    end
+
+    @(negedge tx_clk);
+    bc_force_word <= bc_make(1'b0, BC_ACK, monitor.next);
+    @(negedge tx_clk);
+    bc_force <= 0;
+    drain(20000);
+  endtask
+
+  task automatic check_replay_ring_fill();
+    logic [31:0] timeout_before;
+    int left_silent;
+    int after_ack;
+
+    // no timeout resend while the ring is held full
+    reg_read(REG_TIMEOUT, timeout_before);
+    reg_write(REG_TIMEOUT, 32'hFFFF);
+    config_settle();
+    monitor.timeout = 'hFFFF;
+
+    ring_fill(RING_FILL_LENGTH, left_silent, after_ack);
+    $display("replay ring: sixteen 30-word packets (512 words), %0d of 16 left without an ack", left_silent);
+    if (left_silent != RING_FILL_PACKETS + 1) begin
+      fail($sformatf("a 30-word packet did not leave with 32 of 512 replay words free (%0d of 16 packets left without an ack)",
+                     left_silent));
+    end
+
+    ring_fill(RING_FILL_LENGTH + 1, left_silent, after_ack);
+    $display("replay ring: fifteen 30-word packets and a 31-word packet, %0d of 16 left without an ack, the last %0d cycles after the ack that freed 32 words",
+             left_silent, after_ack);
+    if (left_silent != RING_FILL_PACKETS) begin
+      fail($sformatf("a 31-word packet with 32 of 512 replay words free: %0d of 16 packets left without an ack, expected 15",
+                     left_silent));
+    end else if (after_ack < 0) begin
+      fail($sformatf("a 31-word packet did not leave within %0d cycles of the ack that freed 32 replay words",
+                     RING_ACK_WAIT));
+    end
+
+    reg_write(REG_TIMEOUT, timeout_before);
+    config_settle();
+    monitor.timeout = int'(timeout_before);
   endtask
 
   // ERRORS
