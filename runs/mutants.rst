@@ -299,3 +299,52 @@ lock,design,bench,coverage,mutants``) passed the bench and coverage and
 caught 25 of 30: the transmit copy's ``clear_gate_req`` mutant is now caught
 by the run ahb, and the survivors are the replay root gate's request and the
 four of release 1.4. The control draw caught 19 of 20.
+
+After release 1.6: the replay ring's admission
+----------------------------------------------
+
+A one-line fault outside the draw passed every run of release 1.6: the
+transmitter's admission test ``header_fits`` in ``rpt_tx`` comparing a
+packet's length + 3 with the free words of the replay ring, where the packet
+takes length + 2 (header, payload and trailer). A sender with this fault
+holds a packet that exactly fits until the next ack frees more space. In
+every run the downstream model acknowledges each packet, so the wait was
+short and no check failed, and the monitor checked only the other side of
+the rule: that ``dn_word`` never holds more than 512 unacknowledged words.
+
+The latency run now ends with the replay ring filled while ``dn_bc`` carries
+only words of kind none and TIMEOUT is 0xFFFF (the specification's table of
+runs). Fifteen 30-word packets take 480 of the 512 words. A sixteenth
+30-word packet takes the last 32 and must leave without an ack. With the
+ring again holding fifteen, a 31-word packet must wait until an ack of the
+first packet frees 32 words, and then leave within 200 cycles. The case was
+run on the released RTL and on two copies of it, each with one change to
+that line (Verilator, seed 1, 8.333 ns, commit ed2eb69's bench):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL
+     - Latency run
+   * - released (length + 2)
+     - passes: 16 of 16 packets leave without an ack; with a 31-word packet
+       last, 15 of 16, and the last 8 cycles after the ack
+   * - length + 3
+     - fails: 15 of 16 packets left without an ack, where the sixteenth
+       exactly fits
+   * - length + 1
+     - fails on the monitor's rule: ``dn_word`` exceeded the replay buffer
+       with the 31-word packet
+
+The released RTL passes the case at seeds 1 to 5, and the twelve runs pass
+in Verilator at 8.333 and 7.407 ns and in the four-state simulator; the
+ECO 1 bench passes on its patched copies in both simulators. The sign-off
+function checks on commit ed2eb69 (run V4, ``signoff run
+signoff/dunmore_rpt.toml --only lock,design,bench,coverage,mutants``)
+passed: lines 99.7%, branches 99.0%, 26 of 30 caught over all modules and
+18 of 20 in control logic, with the survivors of V2 (``runs/release_16.rst``).
+The draw follows the RTL, which this change leaves as it was, so the fault
+above is not in it. The RTL was not changed. Sign-off runs S43 (120 MHz)
+and S44 (ECO 1) on the same commit passed with the new case, their mutant
+checks at 26 and 27 of 30 (``runs/release_16.rst``).

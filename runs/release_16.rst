@@ -225,6 +225,27 @@ started a few minutes apart, then S41 and S42.
        within 15% but over the specification's 3.654 mW for the 120 MHz
        grade (``signoff/pending``).
 
+After release 1.6 the latency run gained the replay ring fill
+(``runs/mutants.rst``, commit ed2eb69), with no change to the RTL, the
+constraints or the flow. ``make signoff SIGNOFF_ARGS=--record`` in a clean
+clone of ed2eb69, at 8 threads, made the 120 MHz grade (S43) and then ECO 1
+on its layout (S44) in about 110 minutes, from synthesis on:
+
+.. code-block:: text
+
+   S43  PASS  bench        17 of 17 items passed
+        PASS  gatesim      24 of 24 items passed
+        PASS  mutants      2 of 2 items passed (26 of 30, 18 of 20)
+        SIGNOFF PASS dunmore_rpt: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   S44  PASS  mutants      2 of 2 items passed (27 of 30, 18 of 20)
+        SIGNOFF PASS dunmore_rpt_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every own script passed in both, ECO 1's port traces against the grades'
+RTL of the same commit included. The figures written to ``runs/signoff.csv``
+and to the four result documents equal S37's and S42's, so the layouts came
+out the same; the result documents now name commit ed2eb69. ECO 1's idle
+power is again 3.738 mW.
+
 Figures against release 1.5.1 (S33 for the 120 MHz grade, S22 and S23 for the
 others, whose layouts release 1.5.1 kept):
 

@@ -576,6 +576,26 @@ specification's uncertainty, scan flops and clock gates in, ideal clocks.
      - 0
      - 711,292
      - 34,699
+   * - S43
+     - ed2eb69, 120 MHz
+     - bench with the replay ring fill, ``make signoff``, SIGNOFF PASS
+     - +0.668
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 706,836
+     - 34,327
+   * - S44
+     - ed2eb69, ECO 1
+     - ECO 1 in S43's run, SIGNOFF PASS
+     - +0.669
+     - 0.00
+     - +0.076
+     - 0
+     - 0
+     - 711,292
+     - 34,699
 
 Rows R1 to R6 are sign-off figures (S and T runs) on the routed layout, with propagated
 clocks and extracted parasitics, over every mode and both corners.
@@ -596,9 +616,11 @@ runs stopped at the clock check and have no row. F6, F10, F11 and F12 are layout
 of ECO 1 (F1 to F5, F7 to F9 stopped or failed a check, ``eco1.rst``), timed
 by sign-off's slack check. W10's slack figures were not
 written down when it ran; its release run S23 gave setup +0.519 ns and hold
-+0.100 ns. T11 and S37 to S42 are release 1.6's layouts, timed by
++0.100 ns. T11 and S37 to S44 are release 1.6's layouts, timed by
 sign-off's slack check; S38's setup figures are the miss of the ``hresetn``
 port into the ECO's clear synchronizer, which the script then stopped wiring.
+S43 and S44 built S37's and S42's layouts again from commit ed2eb69, whose
+bench has the replay ring fill, with the same figures.
 
 Records: ``trial_synthesis.rst`` (S96, S64), ``placement.rst`` (P1, P2),
 ``route_r1.rst`` (R1, S1), ``route_r3.rst`` (R2, S2, C1, C2, R3, S3),
@@ -608,4 +630,4 @@ R8, T5 to T7), ``release.rst`` (S9, S10), ``closure_g3.rst`` (G1 to G3, T8,
 T9), ``release.rst`` (S11 to S14), ``closure_cd2.rst`` (CD1, CD2, T10),
 ``release.rst`` (S15 to S20), ``closure_power.rst`` (W1 to W10),
 ``eco1.rst`` (F1 to F12, S29, S30, S33, S34), ``release.rst`` (S21 to S36),
-``release_16.rst`` (T11, V2, V3, S37 to S42), ``mutants.rst``.
+``release_16.rst`` (T11, V2, V3, S37 to S44), ``mutants.rst`` (V4).
